@@ -21,12 +21,16 @@ proc read_physical_libraries {} {
   }
 }
 
-# Slow corner for setup, fast corner for hold
-proc read_timing_libraries {} {
+# Slow corner for setup, fast corner for hold. Timing repair loads one corner a session: with
+# both loaded, the generated test clocks take the slow corner's latency up to their source pin
+# at the fast corner too, which gave about 160 ps of hold misses at FF that a one-corner
+# analysis, as sign-off's, does not see (R05).
+proc read_timing_libraries {{corners {ss ff}}} {
   global platform threshold_names macro_masters
   suppress_message STA 1212
-  define_corners ss ff
-  foreach {corner kit_corner} {ss SS ff FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kit_corner [string toupper $corner]
     foreach vt $threshold_names {
       foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
         read_liberty -corner $corner \
@@ -58,6 +62,41 @@ proc load_stage {database} {
   read_db $build/$database
   set_parasitic_estimates
   read_constraints
+}
+
+# A stage after the tree, on one corner
+# The SDC is read again on the built tree, so that port budgets count from the clock arrival
+# and the capture clocks join.
+proc load_built_stage {database corner} {
+  global build dont_use_cells signal_layers clock_layers
+  read_physical_libraries
+  read_timing_libraries $corner
+  read_db $build/$database
+  set_parasitic_estimates
+  set ::clock_tree_built 1
+  read_constraints
+  flow_exceptions
+  set_propagated_clock [all_clocks]
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Exceptions of the flow alone
+# The flow leaves the scan enable free, so that shift paths get hold repair, and sign-off's
+# modes hold it by case analysis. Two kinds of path then exist only in the flow:
+# - the lockup latches pass only shift data, and on the functional clocks OpenSTA gives them
+#   the full borrow time;
+# - a scan input passes data only with the scan enable high, which sign-off's functional mode
+#   excludes; shift mode times these pins on the shift clocks, at the same edges and on the
+#   same trees, so their hold is repaired there. Their setup on the functional clocks is left
+#   out, since repair would add cells for paths that never carry data at 1,067 ps.
+proc flow_exceptions {} {
+  set_false_path -from [get_cells scan_lockup_chain*] -to [get_clocks {core_clk ring_clk}]
+  set scan_inputs [get_pins -quiet */SI]
+  if {[llength $scan_inputs] == 0} {
+    utl::error FLW 7 "no scan input pins found"
+  }
+  set_false_path -setup -from [get_clocks {core_clk ring_clk}] -to $scan_inputs
 }
 
 # Constraints
@@ -229,6 +268,48 @@ proc report_timing_summary {stage} {
   set hold_tns [sta::total_negative_slack -min -corner ff]
   puts [format "FIGURE %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
     $stage $setup_wns $setup_tns $hold_wns $hold_tns]
+}
+
+# The same in a session with one corner loaded
+proc report_corner_summary {stage corner} {
+  set setup_wns [sta::worst_slack -max]
+  set setup_tns [sta::total_negative_slack -max]
+  set hold_wns [sta::worst_slack -min]
+  set hold_tns [sta::total_negative_slack -min]
+  puts [format "FIGURE %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
+    $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+}
+
+# Worst paths of one corner to the stage's reports
+proc write_corner_reports {stage corner} {
+  global build
+  file mkdir $build/reports
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/${stage}_${corner}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $build/reports/${stage}_${corner}_hold.rpt
+}
+
+# Standard-cell area of the instances whose names match
+proc cell_area {pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc report_hold_share {stage} {
+  set hold_area [cell_area hold*]
+  set all_area [cell_area *]
+  puts [format "FIGURE %s hold_buffer_area_um2 %.1f cell_area_um2 %.1f hold_share_pct %.2f" \
+    $stage $hold_area $all_area [expr {100.0 * $hold_area / $all_area}]]
 }
 
 # Cell counts by kind and threshold

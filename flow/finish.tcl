@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings.tcl
 read_physical_libraries
-read_timing_libraries
+read_timing_libraries ss
 read_db $build/5_6_eco.odb
 set_parasitic_estimates
 
@@ -54,28 +54,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $build/6_final.v
 
-# Timing with extracted parasitics, one SPEF read for each corner
+# Setup with extracted parasitics at SS; the ECO stage has read hold at FF
 file mkdir $build/reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/reports/6_final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/reports/6_final.spef
-}
+read_spef $build/reports/6_final.spef
 set ::clock_tree_built 1
 read_constraints
-
-# The lockup latches pass only shift data. With the scan enable free, the flow SDC also times
-# them on the functional clocks, where OpenSTA gives them the full borrow time, so the flow
-# leaves those paths out. In sign-off's functional mode the scan enable is held low.
-set_false_path -from [get_cells scan_lockup_chain*] -to [get_clocks {core_clk ring_clk}]
+flow_exceptions
 set_propagated_clock [all_clocks]
-report_timing_summary final
-report_clock_skew -setup -corner ss
-report_clock_skew -hold -corner ff
-report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $build/reports/6_final_setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $build/reports/6_final_hold.rpt
+report_corner_summary final ss
+write_corner_reports 6_final ss
 report_stage final
 
 # Picture of the routed layout

@@ -41,10 +41,10 @@ define backend_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# OpenROAD stages: name, script, input database
+# OpenROAD stages: name, script, input database, other scripts that the stage reads
 define backend_stage
 $(BACKEND_STAMPS)/$(1).sha: $(FLOW_BUILD)/$(3) backend-force
-	$$(call backend_stamp,$(FLOW_BUILD)/$(3) flow/$(2) $(BACKEND_SCRIPTS) $(CONSTRAINT_FILES),$(NUM_CORES))
+	$$(call backend_stamp,$(FLOW_BUILD)/$(3) flow/$(2) $(4) $(BACKEND_SCRIPTS) $(CONSTRAINT_FILES),$(NUM_CORES))
 
 $(FLOW_BUILD)/$(1).odb: $(BACKEND_STAMPS)/$(1).sha
 	@mkdir -p $(BACKEND_LOGS)
@@ -56,10 +56,13 @@ endef
 
 $(eval $(call backend_stage,5_1_stitch,scan_stitch.tcl,$(STITCH_FROM)))
 $(eval $(call backend_stage,5_2_cts,cts.tcl,5_1_stitch.odb))
-$(eval $(call backend_stage,5_3_repair,post_cts.tcl,5_2_cts.odb))
+$(eval $(call backend_stage,5_3_setup,repair_setup.tcl,5_2_cts.odb))
+$(eval $(call backend_stage,5_3_hold,repair_hold.tcl,5_3_setup.odb))
+$(eval $(call backend_stage,5_3_repair,post_cts.tcl,5_3_hold.odb))
 $(eval $(call backend_stage,5_4_grt,global_route.tcl,5_3_repair.odb))
 $(eval $(call backend_stage,5_5_drt,detail_route.tcl,5_4_grt.odb))
-$(eval $(call backend_stage,5_6_eco,eco.tcl,5_5_drt.odb))
+$(eval $(call backend_stage,5_6_eco_setup,eco_setup.tcl,5_5_drt.odb,flow/eco.tcl))
+$(eval $(call backend_stage,5_6_eco,eco_hold.tcl,5_6_eco_setup.odb,flow/eco.tcl))
 $(eval $(call backend_stage,6_final,finish.tcl,5_6_eco.odb))
 
 # GDS
@@ -119,6 +122,6 @@ $(HANDOFF)/scan_%.txt: $(FLOW_BUILD)/5_1_stitch.odb
 	cp $(FLOW_BUILD)/scan_$*.txt $@
 
 backend-clean:
-	rm -f $(foreach stage,5_1_stitch 5_2_cts 5_3_repair 5_4_grt 5_5_drt 5_6_eco 6_final,\
+	rm -f $(foreach stage,5_1_stitch 5_2_cts 5_3_setup 5_3_hold 5_3_repair 5_4_grt 5_5_drt 5_6_eco_setup 5_6_eco 6_final,\
 	  $(FLOW_BUILD)/$(stage).odb $(BACKEND_STAMPS)/$(stage).sha)
 	rm -rf $(HANDOFF)
