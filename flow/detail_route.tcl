@@ -11,8 +11,6 @@ if {![grt::have_routes]} {
 # The thread count comes from the make file, so that runs repeat exactly.
 file mkdir $build/reports
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] \
   -output_drc $build/reports/5_5_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

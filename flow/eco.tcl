@@ -31,8 +31,6 @@ if {$setup_failing || $hold_failing} {
   legalize
   global_route -end_incremental
   detailed_route \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] \
     -output_drc $build/reports/${eco_output}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
