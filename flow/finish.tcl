@@ -58,8 +58,8 @@ write_verilog -remove_cells $physical_only $build/6_final.v
 file mkdir $build/reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/6_final.spef
-read_spef $build/reports/6_final.spef
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 set ::clock_tree_built 1
 read_constraints
 flow_exceptions

@@ -226,7 +226,16 @@ foreach inst $flops {
   if {[llength $successors] != 1 || $others > 0} {
     continue
   }
-  set second_stage([$inst getName]) [lindex $successors 0]
+  # Both stages of a synchroniser run on one clock. A register whose only load is a register
+  # of another clock is the launching side of a crossing (reg_read_data into the ring node's
+  # reply), and pairing it put a ring-clock flop into a core-clock chain, which the scan shift
+  # simulation showed losing a bit in chain 7.
+  set successor [lindex $successors 0]
+  if {[domain_of $successor] ne [domain_of $inst] ||
+      $group_of([$successor getName]) ne $group_of([$inst getName])} {
+    continue
+  }
+  set second_stage([$inst getName]) $successor
   puts "Synchroniser [$inst getName] then [[lindex $successors 0] getName]"
   incr first_stages
 }

@@ -65,6 +65,10 @@ $(eval $(call backend_stage,5_6_eco_setup,eco_setup.tcl,5_5_drt.odb,flow/eco.tcl
 $(eval $(call backend_stage,5_6_eco,eco_hold.tcl,5_6_eco_setup.odb,flow/eco.tcl))
 $(eval $(call backend_stage,6_final,finish.tcl,5_6_eco.odb))
 
+# The final stage writes the extracted parasitics and the netlist beside its database
+$(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb
+	@test -s $@ || { echo "$@ missing after the final stage"; exit 1; }
+
 # GDS
 # The cells are streamed as instances of the kit's layouts. The platform has no layout of the
 # fakeram macros, so they stay empty cells, black boxes at DRC and LVS. KLayout finds the LEF

@@ -71,6 +71,14 @@ result = subprocess.run(["yosys", "-q", "-p", commands], capture_output=True, te
 if result.returncode != 0 or not functional.is_file():
     fail(f"yosys stopped: {result.stderr.strip()[-400:]}")
 text = functional.read_text()
+# The cells have no delays, so a clock tree's buffers only order events within one time step,
+# and a register behind more of them would take its neighbour's new value at the same edge.
+# Every register gets a clock-to-output delay of 10 ps, which puts its change after all clock
+# edges of that time step; hold in the layout is the timing checks' part.
+registers = text.count(" <= ")
+if registers == 0:
+    fail("no register assignment in the kit's functional models")
+text = text.replace(" <= ", " <= #0.010 ")
 modelled = set(re.findall(r"^module (\S+)\(", text, re.MULTILINE))
 
 # Physical cells without a function get empty modules
