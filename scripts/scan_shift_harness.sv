@@ -220,7 +220,10 @@ module scan_shift_harness;
     int early;
     int totals [3];
     for (int f = 1; f < frames; f++)
-      if (frame_start[f] - frame_start[f - 1] != FRAME) begin
+      // Times are reals, and the marker comes from a register with a clock-to-output delay,
+      // so a frame is judged to a picosecond rather than by exact equality.
+      if (frame_start[f] - frame_start[f - 1] > FRAME + 0.001 ||
+          frame_start[f] - frame_start[f - 1] < FRAME - 0.001) begin
         $display("SCAN frame_length frame %0d %0.3f", f, frame_start[f] - frame_start[f - 1]);
         errors++;
       end
