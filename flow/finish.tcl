@@ -9,6 +9,14 @@ set_parasitic_estimates
 # Fill
 # Plain filler only, because decap cells placed after routing can break spacing to the wires.
 # The taps stay where the floorplan put them.
+# The channels' density caps served placement only. The placer's checker treats a partial
+# blockage as a hard one, so they go before the rows are filled and checked.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set fillers {}
 foreach vt $threshold_tags {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
