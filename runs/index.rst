@@ -52,3 +52,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - not routed
      - not routed
      - 18,600 after the tree
+   * - :doc:`r05_one_corner_repair`
+     - c474c4b
+     - global route (repair in one-corner sessions)
+     - +12.4 after repair; -41.0 at global route
+     - 0 after repair; -1,419 at global route
+     - +9.5 at FF, +5.4 at SS after repair
+     - 0
+     - not routed
+     - 58,300 instances, 54.6%; hold buffers 4.68% of cell area

@@ -106,3 +106,29 @@ by 64.2 ps at SS before repair. The worst setup path at global route is in bank 
     Startpoint: u_bank0.forward_tag_reg    (clock at 805.7 ps, behind five delay buffers)
     Endpoint: u_bank0.merge_second_value[16]_reg   (clock at 744.6 ps, behind a leaf gate)
     -41.0   slack (VIOLATED)
+
+Scan shift simulation on the repaired database
+----------------------------------------------
+
+``scripts/scan_shift_sim.py`` on ``5_3_repair.odb`` (every group root saw 1,122 shift and 2
+capture edges, none in quiet frames) failed chain 7::
+
+    FAIL scan_shift: chain 7 passes the pattern up to u_ring_node.reply_data[10]_reg, not through flop 547 (reg_read_data[5]_reg)
+    FAIL scan_shift: chain 7 (551 flops): 11 of 22 bits arrived after the chain length, 11 wrong
+
+``u_ring_node.reply_data[10]_reg`` is on the ring clock (group 2) but stood in a group 1 chain.
+The stitch log showed why::
+
+    Synchroniser reg_read_data\[10\]_reg then u_ring_node.reply_data\[10\]_reg
+
+``reg_read_data[10]`` takes the ring node's address through a few gates and feeds only the ring
+node's reply register, so the stitcher took it for a synchroniser's first stage and kept the
+pair together in the first stage's group. Group 2 shifts after group 1 in each frame, so the
+ring flop took its predecessor's new value and the chain lost a bit. This is the pairing seen
+on the trial stitch of R03 (chain 7).
+
+Fix (commit 1e404b1): both stages of a pair must share a clock and a group. The stitch then
+found the four real synchronisers only, and the same simulation on the new stitch passed
+(16 chains, two capture frames, one edge a frame at each root). The simulation models also give
+every register 10 ps of clock-to-output delay, since zero-delay clock buffers order a tree's
+edges only within a time step.
