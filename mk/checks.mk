@@ -13,7 +13,7 @@ FINAL_SPEF ?= $(BUILD)/flow/6_final.spef
 SCAN_CHAINS ?= $(BUILD)/flow/scan_chains.txt
 SCAN_GROUPS ?= $(BUILD)/flow/scan_groups.txt
 SCAN_NETLIST ?= $(FINAL_DB)
-FOUR_STATE_NETLIST ?=
+FOUR_STATE_NETLIST ?= $(BUILD)/flow/6_final.v
 LAYOUT_DB ?= $(FINAL_DB)
 IDLE_POWER_DB ?= $(FINAL_DB)
 IDLE_POWER_SPEF ?= $(FINAL_SPEF)
@@ -37,7 +37,7 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_GROUPS) $(CHECK_MODELS)/kit_ce
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --groups $(SCAN_GROUPS) \
 	  --models $(CHECK_MODELS) --work $(CHECKS_BUILD)/scan
 
-# Control outputs known after reset, on the RTL or a netlist
+# Control outputs known after reset, on the final netlist by default (empty: the RTL)
 check-four-state: $(FOUR_STATE_NETLIST) $(CHECK_MODELS)/kit_cells.v
 	python3 scripts/four_state_sim.py $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST)) \
 	  --models $(CHECK_MODELS) --work $(CHECKS_BUILD)/four_state
