@@ -15,10 +15,15 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-set report [open $build/reports/5_5_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report]]
-close $report
-puts "FIGURE drt violations $violations"
+# The router's own count; the sign-off run judges the routing
+if {[file exists $build/reports/5_5_drc.rpt]} {
+  set report [open $build/reports/5_5_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+  puts "FIGURE drt violations $violations"
+} else {
+  puts "FIGURE drt violations not reported: the router wrote no report file"
+}
 
 # ASAP7 has no antenna rules, so this finds nothing to repair
 check_antennas
