@@ -6,10 +6,14 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
 load_built_stage $eco_input $eco_corner
+set block [ord::get_db_block]
 
 proc extract_routed {name} {
   global platform build eco_corner
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
   read_spef $build/$name.spef
@@ -20,15 +24,93 @@ report_corner_summary ${eco_output}_routed $eco_corner
 
 set setup_failing [expr {$eco_corner eq "ss" && [sta::worst_slack -max] < 0}]
 set hold_failing [expr {[sta::worst_slack -min] < 0}]
+# What each net connects, and where: a net whose pins changed, or whose cells moved or were
+# resized, loses its wires and is routed again.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set signatures [$net getName] [lsort [dict get [net_signature $net] pins]]
+  }
+  return $signatures
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+      [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [dict create pins $pins]
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 if {$setup_failing || $hold_failing} {
+  set nets_before [net_signatures]
+  set masters_before [cell_masters]
   global_route -start_incremental
   if {$setup_failing} {
     repair_timing -setup -repair_tns 100 -max_utilization 70 -max_passes 20
   }
   if {$hold_failing} {
-    repair_timing -hold -hold_margin 2 -max_buffer_percent 8 -max_utilization 70
+    repair_timing -hold -hold_margin 2 -max_buffer_percent 15 -max_utilization 70
   }
-  legalize
+
+  # Only new and resized cells move: the others are locked while the placer legalises.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # The flow's legalisation without its mirroring pass, which would flip routed cells
+  set caps {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      set box [$blockage getBBox]
+      lappend caps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach cap $caps {
+    lassign $cap x0 y0 x1 y1 density
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $nets_before $name] ||
+        [dict get $nets_before $name] ne [lsort [dict get [net_signature $net] pins]]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "FIGURE $eco_output nets_rerouted $rerouted"
   global_route -end_incremental
   detailed_route \
     -output_drc $build/reports/${eco_output}_drc.rpt \
