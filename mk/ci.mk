@@ -16,8 +16,11 @@ ci-early: ci-place
 # Every level from a clean checkout to GDS, the sign-off command in all three modes, then the
 # project's own checks. Both run to the end, and either failing fails the target.
 .PHONY: signoff
+# SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv, for the record
+# check of later runs.
+SIGNOFF_FLAGS ?=
 signoff: gds handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
