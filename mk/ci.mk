@@ -14,13 +14,18 @@ ci-early: ci-place
 
 # Full sign-off
 # Every level from a clean checkout to GDS, the sign-off command in all three modes, then the
-# project's own checks. Both run to the end, and either failing fails the target.
-.PHONY: signoff
+# project's own checks. The two run side by side to the end, and either failing fails the target.
 # SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv, for the record
-# check of later runs.
+# check of later runs. SIGNOFF_JOBS sets the sign-off command's parallel jobs.
+.PHONY: signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff: gds handoff
+	@mkdir -p $(BUILD)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -j4 checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	wait $$checks || status=1; \
+	echo "Project checks (log in $(BUILD)/checks.log):"; \
+	grep -E "^(PASS|FAIL|FIGURE)|rror" $(BUILD)/checks.log; \
 	exit $$status
