@@ -24,6 +24,13 @@ report_corner_summary ${eco_output}_routed $eco_corner
 
 set setup_failing [expr {$eco_corner eq "ss" && [sta::worst_slack -max] < 0}]
 set hold_failing [expr {[sta::worst_slack -min] < 0}]
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  if {$setup_failing || $hold_failing} {
+    puts "FIGURE $eco_output repair skipped (ECO_REPAIR=0) with failing slack"
+  }
+  set setup_failing 0
+  set hold_failing 0
+}
 # What each net connects, and where: a net whose pins changed, or whose cells moved or were
 # resized, loses its wires and is routed again.
 proc net_signatures {} {

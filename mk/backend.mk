@@ -20,7 +20,10 @@ BACKEND_LOGS := $(FLOW_BUILD)/logs
 BACKEND_SCRIPTS := flow/common.tcl flow/settings.tcl
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-BACKEND_ENV = QT_QPA_PLATFORM=offscreen FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) \
+# ECO_REPAIR=0 leaves the routed database as it is: the ECO stages then only report.
+ECO_REPAIR ?= 1
+
+BACKEND_ENV = ECO_REPAIR=$(ECO_REPAIR) QT_QPA_PLATFORM=offscreen FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) STITCH_FROM=$(STITCH_FROM) \
   HANDOFF=$(HANDOFF)
 
@@ -41,10 +44,11 @@ define backend_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# OpenROAD stages: name, script, input database, other scripts that the stage reads
+# OpenROAD stages: name, script, input database, other scripts that the stage reads, settings
+# that the stage's result depends on besides the thread count
 define backend_stage
 $(BACKEND_STAMPS)/$(1).sha: $(FLOW_BUILD)/$(3) backend-force
-	$$(call backend_stamp,$(FLOW_BUILD)/$(3) flow/$(2) $(4) $(BACKEND_SCRIPTS) $(CONSTRAINT_FILES),$(NUM_CORES))
+	$$(call backend_stamp,$(FLOW_BUILD)/$(3) flow/$(2) $(4) $(BACKEND_SCRIPTS) $(CONSTRAINT_FILES),$(NUM_CORES)$(5))
 
 $(FLOW_BUILD)/$(1).odb: $(BACKEND_STAMPS)/$(1).sha
 	@mkdir -p $(BACKEND_LOGS)
@@ -61,8 +65,8 @@ $(eval $(call backend_stage,5_3_hold,repair_hold.tcl,5_3_setup.odb))
 $(eval $(call backend_stage,5_3_repair,post_cts.tcl,5_3_hold.odb))
 $(eval $(call backend_stage,5_4_grt,global_route.tcl,5_3_repair.odb))
 $(eval $(call backend_stage,5_5_drt,detail_route.tcl,5_4_grt.odb))
-$(eval $(call backend_stage,5_6_eco_setup,eco_setup.tcl,5_5_drt.odb,flow/eco.tcl))
-$(eval $(call backend_stage,5_6_eco,eco_hold.tcl,5_6_eco_setup.odb,flow/eco.tcl))
+$(eval $(call backend_stage,5_6_eco_setup,eco_setup.tcl,5_5_drt.odb,flow/eco.tcl, eco_repair=$(ECO_REPAIR)))
+$(eval $(call backend_stage,5_6_eco,eco_hold.tcl,5_6_eco_setup.odb,flow/eco.tcl, eco_repair=$(ECO_REPAIR)))
 $(eval $(call backend_stage,6_final,finish.tcl,5_6_eco.odb))
 
 # The final stage writes the extracted parasitics and the netlist beside its database
