@@ -23,7 +23,7 @@ ORFS_ARGS = -C $(ORFS_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(FLOW_SDC)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(abspath $(RTL_FILES))'
 
-.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-cases flow-ir flow-image flow-sources flow-clean FORCE
+.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-cases flow-ir flow-image flow-image-final flow-sources flow-clean FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/5_dpl.odb
@@ -79,6 +79,10 @@ flow-sources: $(FLOW_BUILD)/3_pdn.odb
 	@grep "^FIGURE" $(FLOW_LOGS)/power_sources.log
 
 # Picture of the placement
+flow-image-final: $(FLOW_BUILD)/6_final.odb
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image_final.tcl \
+	  > $(FLOW_LOGS)/image_final.log 2>&1
+
 flow-image: $(FLOW_BUILD)/5_dpl.odb
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl \
 	  > $(FLOW_LOGS)/image.log 2>&1
