@@ -8,6 +8,11 @@ source $::env(FLOW_DIR)/settings.tcl
 load_built_stage $eco_input $eco_corner
 set block [ord::get_db_block]
 
+# Extraction drops the router's patches from the wires, so the database is written before each
+# extraction: here as it came, and again after an incremental route. Run R06 saved it after
+# extraction and lost every patch (24,323 M2 minimum-area markers at sign-off).
+save_stage $eco_output.odb
+
 proc extract_routed {name} {
   global platform build eco_corner
   if {![info exists ::extraction_corner]} {
@@ -123,6 +128,7 @@ if {$setup_failing || $hold_failing} {
     -output_drc $build/reports/${eco_output}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+  save_stage $eco_output.odb
   extract_routed ${eco_output}_after
   report_corner_summary ${eco_output}_repaired $eco_corner
   file delete $build/${eco_output}_after.spef
@@ -133,5 +139,4 @@ connect_supplies
 check_supplies
 report_hold_share $eco_output
 report_stage $eco_output
-save_stage $eco_output.odb
 file delete $build/${eco_output}_before.spef
