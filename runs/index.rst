@@ -70,3 +70,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - not routed
      - not routed
      - 57,853 instances, 54.4%; hold buffers 4.31% of cell area
+   * - :doc:`r06_first_full_pass`
+     - 562c943 (route from 1e404b1)
+     - GDS, hand-off views, full sign-off
+     - -13.1 (routed, extracted, sign-off)
+     - -92.1 (17 endpoints)
+     - -53.2 (scan port in func); register paths met
+     - 0
+     - 4 markers (abutting macros)
+     - 58,302 instances, 54.6%; 18,931 um2 of cells, taps and macros
