@@ -105,7 +105,7 @@ definitions are written by the flow after scan insertion and come with the hand-
 Hand-off views
 --------------
 
-make will write the hand-off views under ``build/handoff/``:
+``make handoff`` writes the hand-off views under ``build/handoff/`` (first written in run R06):
 
 * GDS of the block
 * LEF abstract

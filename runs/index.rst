@@ -61,15 +61,6 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - not routed
      - 58,300 instances, 54.6%; hold buffers 4.68% of cell area
-   * - :doc:`r07_delay_chain_trim`
-     - c474c4b (experiment outside the flow)
-     - repair after the tree, on a trimmed tree
-     - -86.8 on the tree; +12.8 after setup repair
-     - -3,302 on the tree; 0 after setup repair
-     - +9.0 at FF after repair
-     - not routed
-     - not routed
-     - 57,853 instances, 54.4%; hold buffers 4.31% of cell area
    * - :doc:`r06_first_full_pass`
      - 562c943 (route from 1e404b1)
      - GDS, hand-off views, full sign-off
@@ -79,3 +70,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - 4 markers (abutting macros)
      - 58,302 instances, 54.6%; 18,931 um2 of cells, taps and macros
+   * - :doc:`r07_delay_chain_trim`
+     - c474c4b (experiment outside the flow)
+     - repair after the tree, on a trimmed tree
+     - -86.8 on the tree; +12.8 after setup repair
+     - -3,302 on the tree; 0 after setup repair
+     - +9.0 at FF after repair
+     - not routed
+     - not routed
+     - 57,853 instances, 54.4%; hold buffers 4.31% of cell area

@@ -16,8 +16,8 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is not signed off. The first full pass has run: from a clean checkout of commit 562c943
-to GDS and hand-off views, then the sign-off command in func, shift and capture at SS, TT and FF
+The design is not signed off. The first full pass has run: from a clean checkout (routed at commit 1e404b1, finished at
+562c943, where no input of the earlier stages had changed) to GDS and hand-off views, then the sign-off command in func, shift and capture at SS, TT and FF
 and the project's own checks ([run R06](runs/r06_first_full_pass.rst), `NUM_CORES=6`,
 `ECO_REPAIR=0`). Every miss of that run stands in `signoff/pending`, a row each. The figures below
 come from R06 unless the row names another run; the bench, coverage and mutant figures come from
@@ -41,11 +41,11 @@ misses are in the clock tree, the constraints, the floorplan and the routing.
 | Hold buffers | under 8% of cell area | 4.68% (4,846 buffers, 353.3 of 7,540.7 um2) | R06 |
 | Idle power | at most 15% of full load | 14.3% (1.66 of 11.6 mW, SS, extracted) | R06 |
 | Shift IR drop | 2.4% at its own power | 0.17% per rail (SS, extracted) | R06 |
-| Functional, shift and capture modes | closed at every corner | open: slack, clocks, sdc, drc, routing and gatesim items in `signoff/pending` | R06 |
+| Functional, shift and capture modes | closed at every corner | open: slack, clocks, sdc, routing and gatesim items in `signoff/pending` | R06 |
 
 Closed: synthesis to GDS from a clean checkout by `make`, with the hand-off views; the sign-off
 checks design, bench, coverage (99.0% of lines, 98.9% of branches), mutants, size, structure,
-equiv, rtl, crossings, placement, macros, grid, lvs, parasitics, electrical, corners, power, ir,
+equiv, rtl, crossings, placement, macros, grid, lvs, drc, parasitics, electrical, corners, power, ir,
 constrained, exceptions and goals in R06; the project's checks on the final layout (scan shift
 through every chain with the staggered clocks, four-state after reset on the final netlist,
 utilisation, SLVT share, hold buffer share, chain lengths and balance, idle power, shift IR drop);
@@ -54,8 +54,8 @@ the two protocol models (`make model`).
 Open (each with its figure and cause in `signoff/pending`): setup and hold at the routed database,
 which the ECO stages would repair but did not run in R06; the functional mode's scan port budgets
 (the sdc check wants a maximum above 0, and their hold misses); port skew and clock pin slew at
-TT; the final netlist's `test_clocks` bench run; the kit deck's and the router checker's markers,
-and four M4 spacing markers where each bank's two data macros abut. The clock tree builder's delay
+TT; the final netlist's `test_clocks` bench run; four M4 spacing markers where each bank's two
+data macros abut. The kit's DRC deck and the GDS-to-database trace (lvs) pass. The clock tree builder's delay
 chains set the worst setup path and many of the hold buffers: trimming them ([R07](runs/r07_delay_chain_trim.rst))
 narrowed the register arrivals from 134 to 90 ps, and is not in the flow yet.
 Listed weaknesses: mutants that no port can show survive in the SRAM wrappers' test-mode bypass,
