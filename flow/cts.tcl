@@ -24,23 +24,37 @@ foreach macro [macro_instances] {
   $pin disconnect
 }
 
+# Bank root gates
+# Each bank's root gate drives the top of its bank's tree. As the kit's ICGx1 it gave 122 ps of
+# slew at its output at SS in run R09 and slowed the first buffer below it to 65 ps; ICGx4 has
+# the same pins and function.
+set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+for {set bank 0} {$bank < 4} {incr bank} {
+  [$block findInst u_bank$bank.u_root_gate.u_icg] swapMaster $root_gate_master
+}
+
 # Tree
 # Clock wires are estimated on M5 (common.tcl), where the tree is routed. The leaf clusters are
-# kept to 40 um across: with the builder's own limit, one leaf net of bank 3 spanned 25 x 93 um
-# and gave the worst clock pin slew at TT (65.8 ps against 60 in run R06).
+# kept to 32 um across and 16 sinks: with the builder's own limits one leaf net of bank 3 spanned
+# 25 x 93 um and gave the worst clock pin slew at TT (65.8 ps against 60 in run R06), and at
+# 40 um a leaf of 13 registers in bank 3 still carried 28 fF and gave 55 ps at its pins at SS
+# (run R09, global route).
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 32 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 legalize
 estimate_parasitics -placement
 
-# Delay chains trimmed before anything is measured against the register arrivals (run R07)
+# Delay chains trimmed and early gated branches padded before anything is measured against the
+# register arrivals (runs R07 and R10)
 source $::env(FLOW_DIR)/trim_delay_chains.tcl
 trim_delay_chains
+pad_early_gates
 legalize
 estimate_parasitics -placement
 

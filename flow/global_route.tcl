@@ -19,10 +19,13 @@ global_route -congestion_report_file $build/reports/5_4_congestion.rpt \
 estimate_parasitics -global_routing
 report_corner_summary route ss
 
-# Electrical repair on routed estimates. Timing repair waits for the routed database, where the
-# ECO stage reads extracted parasitics one corner at a time.
+# Electrical and setup repair on routed estimates. The placement estimates read the wires
+# light: run R09 was repaired to +11 ps at SS after the tree and read -49.7 ps here, so setup is
+# repaired again on the global routes before detailed routing. Hold waits for the routed
+# database, where the ECO stage reads extracted parasitics one corner at a time.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 100 -max_passes 20
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/5_4_congestion_repair.rpt
 

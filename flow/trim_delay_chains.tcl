@@ -163,3 +163,51 @@ proc trim_delay_chains {} {
   }
   puts [format "FIGURE cts trim removed %d register_mean_ss_ps %.1f" $total $mean]
 }
+
+# Early gated branches padded
+# The builder balances each clock gate's subtree against the others only coarsely: at global
+# route in run R09 the register means below the leaf gates spread from 671 to 788 ps at SS, and
+# the worst setup path launched behind a padded ungated branch (784 ps) into a leaf gate's
+# subtree that arrived at 674 ps. After the trim, each leaf gate whose registers' mean SS
+# arrival lies below the mean of all core_clk registers gets one buffer ahead of its clock
+# input for every step of that gap, rounding up from 0.7 of a step, until a pass adds nothing.
+# The bank root gates are left alone, since a buffer there moves the whole bank, its SRAM taps
+# included.
+proc pad_early_gates {} {
+  set step 31.0
+  set master BUFx12_ASAP7_75t_R
+  set registers [trim_all_registers]
+  sta::worst_slack -max
+  set mean [trim_mean $registers]
+  set total 0
+  set count_pads 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]] ||
+          [string match *u_root_gate* [$inst getName]]} {
+        continue
+      }
+      set below [trim_mean [trim_registers_below [[$inst findITerm GCLK] getNet]]]
+      if {$below eq ""} {
+        continue
+      }
+      set count [expr {int(floor(($mean - $below) / $step + 0.3))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set load [get_pins [$inst getName]/CLK]
+        incr count_pads
+        insert_buffer -buffer_cell $master -load_pins $load \
+          -net [get_nets -of_objects $load] -buffer_name gate_clock_pad$count_pads
+      }
+      incr added [expr {max($count, 0)}]
+    }
+    incr total $added
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set mean [trim_mean $registers]
+  }
+  puts [format "FIGURE cts pad added %d register_mean_ss_ps %.1f" $total $mean]
+}
