@@ -19,13 +19,17 @@ global_route -congestion_report_file $build/reports/5_4_congestion.rpt \
 estimate_parasitics -global_routing
 report_corner_summary route ss
 
-# Electrical and setup repair on routed estimates. The placement estimates read the wires
-# light: run R09 was repaired to +11 ps at SS after the tree and read -49.7 ps here, so setup is
-# repaired again on the global routes before detailed routing. Hold waits for the routed
-# database, where the ECO stage reads extracted parasitics one corner at a time.
+# Electrical, setup and SS hold repair on routed estimates. The placement estimates read the
+# wires light: run R09 was repaired to +11 ps at SS after the tree and read -49.7 ps here, so
+# setup is repaired again on the global routes before detailed routing. The margins cover the
+# step from these estimates to extraction: in run R10 setup went from +5.8 ps here to -4.2 ps
+# routed, and the worst SS hold path from +7.8 to -23.0 ps. Setup is repaired once more after the
+# hold buffers.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 15 -max_utilization 70 -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 8 -max_utilization 70
+repair_timing -setup -setup_margin 15 -max_utilization 70 -repair_tns 100 -max_passes 20
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/5_4_congestion_repair.rpt
 

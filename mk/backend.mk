@@ -20,8 +20,12 @@ BACKEND_LOGS := $(FLOW_BUILD)/logs
 BACKEND_SCRIPTS := flow/common.tcl flow/settings.tcl
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-# ECO_REPAIR=0 leaves the routed database as it is: the ECO stages then only report.
-ECO_REPAIR ?= 1
+# ECO_REPAIR=0 leaves the routed database as it is: the ECO stages then only report. It is the
+# default because the incremental detailed route of the ECO does not work with this router: in
+# run R10, after one resized cell and twelve moved, it routed the whole block again on top of the
+# existing wires (606,200 violations 30% into its first pass) and the stage ended in a
+# segmentation fault. The repair margins before detailed routing stand in for it.
+ECO_REPAIR ?= 0
 
 BACKEND_ENV = ECO_REPAIR=$(ECO_REPAIR) QT_QPA_PLATFORM=offscreen FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) STITCH_FROM=$(STITCH_FROM) \
@@ -61,7 +65,7 @@ endef
 $(eval $(call backend_stage,5_1_stitch,scan_stitch.tcl,$(STITCH_FROM)))
 $(eval $(call backend_stage,5_2_cts,cts.tcl,5_1_stitch.odb,flow/trim_delay_chains.tcl))
 $(eval $(call backend_stage,5_3_setup,repair_setup.tcl,5_2_cts.odb))
-$(eval $(call backend_stage,5_3_hold,repair_hold.tcl,5_3_setup.odb))
+$(eval $(call backend_stage,5_3_hold,repair_hold.tcl,5_3_setup.odb,flow/split_long_leaves.tcl))
 $(eval $(call backend_stage,5_3_repair,post_cts.tcl,5_3_hold.odb))
 $(eval $(call backend_stage,5_4_grt,global_route.tcl,5_3_repair.odb))
 $(eval $(call backend_stage,5_5_drt,detail_route.tcl,5_4_grt.odb))
