@@ -108,6 +108,11 @@ REPORT_POWER_RUN = $(call handoff_session,$(REPORTS)/logs/$(1)_power.log,REPORT_
   REPORT_MODE=$(2) REPORT_ACTIVITY=$(1) REPORT_SOURCES=$(REPORT_SOURCES) \
   REPORT_VCD=$(3) REPORT_SCOPE=power_window/bench/dut,flow/reports.tcl)
 
+# On a fresh build the dumps do not exist yet when the reports start (make signoff runs the
+# checks after the reports), so the reports run the idle power check for them.
+$(POWER_DUMPS)/busy.vcd $(POWER_DUMPS)/idle.vcd &: $(FINAL_STAMP)
+	$(MAKE) check-idle-power
+
 $(REPORTS)/func_full_ss_power.rpt: $(FINAL_STAMP) flow/reports.tcl $(REPORT_SOURCES) $(POWER_DUMPS)/busy.vcd
 	$(call REPORT_POWER_RUN,func_full,func,$(POWER_DUMPS)/busy.vcd)
 
