@@ -174,8 +174,8 @@ Review of the first full pass
 -----------------------------
 
 The routed layout of run R06 was read against the plan and the requirements in the same way.
-Rows 19 to 28 are its findings. Where the covering run is not yet a routed sign-off run, the
-row says so.
+Rows 19 to 28 are its findings, and rows 29 to 31 those of the first routed run at depth 4 (R10).
+Where the covering run is not yet a routed sign-off run, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +207,14 @@ row says so.
      - serious
      - The delay chain trim of R07 runs in the tree stage, the SRAM lead is aimed at 60 ps with a
        6 ps tolerance, and leaf clusters are capped at 40 um (the worst leaf net spanned 25 x 93
-       um). The port registers now lie within 14 ps of their mean and the SRAM leads are 54 to 75
-       ps at FF, but insertion stays at about 735 ps and the estimated worst clock pin slew at TT
-       rose to 66 ps. A tree built from the plan's structure is open.
-     - R09 at global route (estimates); no routed figures yet
+       um). Then (R10): the bank root gates are ICGx4, leaf clusters hold 16 sinks within 32 um,
+       early leaf gate subtrees are padded up to the register mean after the trim, and registers
+       more than 25 um from their leaf buffer get a buffer of their own. At global route the
+       register arrivals at SS have a standard deviation of 16.2 ps (29.8 in R09), the port
+       registers lie within 12 ps of their mean, the SRAM leads are 53.9 to 78.2 ps at FF and
+       the estimated worst clock pin slew at TT is 35.1 ps. Insertion came down only to 693 ps
+       at SS, since the path from the clock pin to a bank's root gate takes about 410 ps.
+     - R09 and R10 at global route (estimates); the routed figures are in the R10 sign-off run
    * - 22
      - In functional mode the scan ports were timed at 0 ns, which the sdc check rejects, and
        ``scan_in[4]`` missed hold by 53 ps at SS because the flow never saw that budget.
@@ -236,8 +240,12 @@ row says so.
    * - 25
      - R06 ran the routed ECO stages as reports only and left -13.1 ps of setup at SS.
      - serious
-     - ``make signoff`` runs the routed repair (``ECO_REPAIR`` defaults to 1).
-     - Open: no routed run since
+     - Setup is repaired again on the global routes (R10: -40.5 ps there before repair, +5.8 ps
+       after it, -4.2 ps routed at one endpoint). The routed repair itself could not be used:
+       the router's incremental detailed route rerouted the whole block over its wires and
+       crashed (row 30), so ``ECO_REPAIR`` defaults to 0 and the margins before detailed routing
+       were widened (R11).
+     - R10 routed; R11 for the wider margins
    * - 26
      - The bench run ``test_clocks`` fails on the final netlist from every start ("group 3 edge and
        no group 2 port change") and passes on the synthesised netlist.
@@ -260,7 +268,30 @@ row says so.
      - Idle power was 14.3% of full load against 15%, which leaves little margin.
      - minor
      - Measured again on each final layout and reported with its run.
-     - Open: no final layout since R06
+     - R10: 13.1% (1.470 of 11.200 mW, SS, extracted), the project's idle power check
+   * - 29
+     - Routed hold at FF missed by up to 10.7 ps on scan inputs of registers that the long-leaf
+       split had moved later, and at SS by 23.0 ps from ``scan_in[8]`` and the ring inputs to the
+       ring node's registers in capture, where the routed clock through the ring's test padding
+       was slower than its estimate (R10).
+     - serious
+     - The split runs ahead of the FF hold repair, and the hold margins are 15 ps at FF and SS,
+       with an SS hold repair on the global routes.
+     - R11
+   * - 30
+     - The routed ECO's incremental detailed route took every net of the block as its work again,
+       on top of the existing wires (606,200 violations 30% into its first pass), and ended in a
+       segmentation fault (R10).
+     - serious
+     - Not fixable in the flow: ``ECO_REPAIR`` defaults to 0 and the ECO stages report only; the
+       repair margins before detailed routing stand in for a routed repair.
+     - R10 (the failing stage and a second session on a copy of its input)
+   * - 31
+     - ``make signoff`` on a fresh build stopped at the power reports, which read the workload
+       dumps of the idle power check before the checks had run (R10).
+     - minor
+     - The reports run the idle power check for their dumps.
+     - R10 (the rerun of ``make signoff`` went through the reports)
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -97,3 +97,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - not routed
      - 54,133 instances, 52.8%; hold buffers 3.95% of cell area
+   * - :doc:`r10_tree_rework_and_routed_repair`
+     - e11ff7c for the tree, a235384 from the last repair on, 307806c for the reports
+     - sign-off (depth 4), SIGNOFF FAIL on slack alone
+     - -154.8 (func, SS, a scan budget); -4.2 at the one register endpoint
+     - -159.0 (func, SS)
+     - -7.7 (func, FF); shift and capture -33.9 at SS
+     - 0
+     - drc passes; router 0 violations
+     - 54,463 instances, 52.9% routed; cell area 6,930.9 um2

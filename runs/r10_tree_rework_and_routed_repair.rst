@@ -174,3 +174,90 @@ A trap met on the way: ``make flow-image-final`` in the same clone, called witho
 ``ECO_REPAIR=0``, found the ECO stages' stamps changed and started the repairing ECO again; it was
 stopped, and the final database, written by the report-only run before it, was not touched. With
 the new default the two agree.
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=6 ECO_REPAIR=0 SIGNOFF_FLAGS=--record`` on the report-only
+ECO result. The first call stopped at the power reports, which read the idle power check's dumps
+before the checks had made them; commit 307806c makes the reports run that check, and the second
+call went through. The verdict::
+
+    FAIL  slack        46 of 55 items passed
+            fail setup/func/SS: -0.15483 ns (at least 0), scan_in[8] to reg_address[1]_reg/SI; 2 of 16832 endpoints miss
+            fail hold/func/FF: -0.007715 ns (at least 0), u_bank2.tag_write_data[82]_reg/QN to u_bank2.tag_write_enable_reg/SI; 15 of 16827 endpoints miss
+            fail hold/shift/SS: -0.033943 ns (at least 0), scan_in[8] to reg_address[1]_reg/SI; 17 of 16822 endpoints miss
+            fail hold/capture/SS: -0.033944 ns (at least 0), scan_in[8] to reg_address[1]_reg/SI; 17 of 16822 endpoints miss
+            (and TT and FF in shift and capture: -20.5 and -13.9 ps, the same path)
+    FAIL  clocks       45 of 47 items passed
+            fail pending/port_skew/func/*: nothing fails under the pending row ...: remove the row
+            fail pending/slew/*: nothing fails under the pending row ...: remove the row
+    FAIL  sdc          31 of 33 items passed   (the two functional scan port rows: nothing fails under them)
+    FAIL  routing      5 of 6 items passed     (the M4 spacing row: nothing fails under it)
+    FAIL  gatesim      24 of 25 items passed   (the test_clocks row: nothing fails under it)
+    PASS  lock, size, structure, design, equiv, placement, lvs, crossings, grid, coverage, macros,
+          bench, parasitics, electrical, corners, power, ir, exceptions, drc, rtl, mutants, goals
+    SIGNOFF FAIL delano_amc (not signed off): 23 passed; failed: gatesim, routing, slack, clocks, sdc
+
+Seven pending rows of R06 are closed by this run: shift setup, port skew (23.6 ps), clock slew
+(39.3 ps worst), the functional scan port budgets, the M4 spacing between the stacked data
+macros, and ``test_clocks`` on the final netlist; ``signoff/pending`` drops them. Sign-off's
+figures: setup at SS -154.8 ps in func (+94.1 at TT, +232.6 at FF), +986.4 ps in shift and
+capture; hold +1.8 ps (SS), +3.2 (TT), -7.7 (FF) in func, and -33.9, -20.5, -13.9 ps in shift
+and capture; clock latency 758 ps, clock skew 109 ps; utilisation 52.9%; 49,108 cells placed
+besides the taps; wire length 413,912 um; IR drop 0.73%; power 35.5 mW.
+
+The project's own checks, on the same layout, all passed::
+
+    PASS utilisation: 52.9% of the core for cells, taps and macros (target 53% within 1 points)
+    PASS slvt: 3643 of 49108 cells SLVT, 7.4% (at most 28%)
+    PASS hold_buffers: 3969 hold buffers (instances hold<n>), 289.3 of 6930.9 um2 of cell area, 4.17% (under 8%)
+    PASS chain_length: 16 chains of 480 to 498 flops (at most 700)
+    PASS chain_balance: longest 3.8% over the shortest (at most 5%)
+    PASS four_state: no control output unknown after reset (build/flow/6_final.v)
+    PASS scan_shift: 16 chains shifted, captured 2 frames and shifted again, every group one edge a frame
+    PASS shift_ir: shift drop at most 0.16% of 0.63 V per rail (SS, extracted parasitics)
+    PASS idle_power: idle 1.470 mW is 13.1% of full load 11.200 mW (SS, extracted parasitics)
+
+What the misses are
+~~~~~~~~~~~~~~~~~~~
+
+* ``setup/func/SS``: chain 8 starts on ``reg_address[1]_reg``, a ring node register on
+  ``ring_clk``. The functional scan budget counts ``scan_in[8]`` from the mean ``core_clk``
+  arrival (691 ps) plus 427 ps, and the core-to-ring bound of 1,067 ps, which ignores clock
+  latency, then sees 1,118 ps before the path starts. The path carries no data in functional
+  operation, but the budget is wrong: it must count from the clock of the chain's first register.
+  Not changed in this session, because every constraint file is an input of every layout stage.
+* ``hold/shift/*`` and ``hold/capture/*``: the ring node's registers are clocked in the test modes
+  through the ring's test padding (13 BUFx2 after the test clock mux input), later than group 2's
+  mean arrival, from which their ports' minimum budget of 0 counts; with 5% OCV on the long
+  uncommon branch the hold check fails. The flow's SDC, with the modes merged and ``test_mode``
+  free, read the same paths about 40 ps better (+7.8 ps at SS on the global routes). The fix is a
+  hold repair session on each test mode's own SDC, or a shorter ring test branch.
+* ``hold/func/FF``: the long-leaf split came after the FF hold repair (see above); R11 changes
+  the order.
+
+Hand-off views and reports of this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS model_check: 310 setup and hold figures of build/handoff/delano_amc_ss.lib within 3.0 ps of the block (ss)
+    PASS model_check: 310 setup and hold figures of build/handoff/delano_amc_tt.lib within 3.0 ps of the block (tt)
+    PASS model_check: 310 setup and hold figures of build/handoff/delano_amc_ff.lib within 3.0 ps of the block (ff)
+    FIGURE power func_full ss total_mw 43.000
+    FIGURE power func_idle ss total_mw 3.010
+    FIGURE power shift ss total_mw 5.960
+    FIGURE power capture ss total_mw 6.430
+    FIGURE ir func_full ss VDD drop_mv 5.250 drop_pct 0.830 drop_125_pct 1.037
+    FIGURE ir func_full ss VSS drop_mv 4.250 drop_pct 0.670 drop_125_pct 0.838
+    FIGURE ir shift ss VDD drop_mv 0.977 drop_pct 0.160 drop_125_pct 0.200
+    FIGURE ir capture ss VDD drop_mv 1.010 drop_pct 0.160 drop_125_pct 0.200
+    FIGURE timing func ss core_clk setup wns_ps -4.2 failing 1 tns_ps -4.2
+    FIGURE timing func ss ring_clk setup wns_ps -154.8 failing 1 tns_ps -154.8
+    FIGURE timing func ff core_clk hold wns_ps -7.7 failing 15 tns_ps -33.1
+    FIGURE timing func ff ring_clk hold wns_ps 15.2 failing 0 tns_ps 0.0
+
+The power reports take the full-rate and idle activity from the idle power check's workload run on
+the final netlist, and shift and capture from random chain data; their totals include the SRAM
+macros' Liberty power, which the idle power check leaves out.
