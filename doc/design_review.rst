@@ -174,7 +174,7 @@ Review of the first full pass
 -----------------------------
 
 The routed layout of run R06 was read against the plan and the requirements in the same way.
-Rows 19 to 28 are its findings, and rows 29 to 31 those of the first routed run at depth 4 (R10).
+Rows 19 to 28 are its findings, and rows 29 to 32 those of the first routed run at depth 4 (R10).
 Where the covering run is not yet a routed sign-off run, the row says so.
 
 .. list-table::
@@ -292,6 +292,15 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - minor
      - The reports run the idle power check for their dumps.
      - R10 (the rerun of ``make signoff`` went through the reports)
+   * - 32
+     - In functional mode ``scan_in[8]`` was budgeted against ``core_clk`` but feeds chain 8's
+       first register, ``reg_address[1]_reg`` on ``ring_clk``, so the core-to-ring bound, which
+       ignores clock latency, met a budget that already held the mean clock arrival: -154.8 ps
+       of setup at SS (R10).
+     - serious
+     - The functional SDC counts ``scan_in[8]`` from ``ring_clk``, with the same 427 ps budget.
+     - Constraint read on the R10 stitched database (the path then meets the ring period); a
+       layout run with it is open
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -227,7 +227,9 @@ What the misses are
   arrival (691 ps) plus 427 ps, and the core-to-ring bound of 1,067 ps, which ignores clock
   latency, then sees 1,118 ps before the path starts. The path carries no data in functional
   operation, but the budget is wrong: it must count from the clock of the chain's first register.
-  Not changed in this session, because every constraint file is an input of every layout stage.
+  Commit 63552b5, after this run, counts ``scan_in[8]`` from ``ring_clk``; read on this run's
+  stitched database, the path then meets the ring period with 9.48 ns to spare (ideal clocks).
+  No layout stage has run with it yet, since every constraint file is an input of every stage.
 * ``hold/shift/*`` and ``hold/capture/*``: the ring node's registers are clocked in the test modes
   through the ring's test padding (13 BUFx2 after the test clock mux input), later than group 2's
   mean arrival, from which their ports' minimum budget of 0 counts; with 5% OCV on the long

@@ -59,7 +59,8 @@ mode ([run R08](runs/r08_handoff_views.rst) on R06; rebuilt by R10's `make signo
 protocol models (`make model`).
 
 Open (each with its figure and cause in `signoff/pending`): functional setup at SS, where
-`scan_in[8]` is budgeted against `core_clk` but feeds a ring node register; hold in shift and
+`scan_in[8]` was budgeted against `core_clk` but feeds a ring node register (the functional SDC
+now counts it from `ring_clk`, commit 63552b5, which no layout run has used yet); hold in shift and
 capture at the ring node's ports, whose registers are clocked through the ring's test padding
 later than group 2's mean; functional hold at FF behind the long-leaf split (R11's change). The
 routed ECO does not work with this router (its incremental detailed route rerouted the whole
