@@ -106,3 +106,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - drc passes; router 0 violations
      - 54,463 instances, 52.9% routed; cell area 6,930.9 um2
+   * - :doc:`r11_repair_order_and_margins`
+     - 84cb24b, with 307806c for the reports
+     - routed; sign-off running when this row was written
+     - +8.2 routed (flow SDC, SS)
+     - 0 routed (flow SDC, SS)
+     - -4.2 at SS, -0.3 at FF routed (flow SDC)
+     - 0
+     - router 0 violations
+     - 56,600 instances, 53.3%; hold buffers 6.28% of cell area

@@ -1,0 +1,49 @@
+R11 Repair order and margins before detailed routing
+=====================================================
+
+A clean clone of commit 84cb24b, with the report fix of commit 307806c pulled in before the hand-off
+stage, ``make grt NUM_CORES=8`` and then ``make signoff NUM_CORES=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` (``ECO_REPAIR`` now defaults to 0). The build folder was seeded with
+R10's results up to the first repair after the tree (synthesis, floorplan, placement, stitch,
+tree and setup repair), whose content stamps agreed at this commit; every stage from the FF hold
+repair on ran in this run. The functional scan budget fix of commit 63552b5 came later and is not
+in this run.
+
+What changed since R10
+----------------------
+
+* The long-leaf split runs at the start of the FF hold repair (``flow/split_long_leaves.tcl``,
+  sourced by ``flow/repair_hold.tcl``), so that every hold repair sees the registers' final
+  clock arrivals. In R10 it came after that repair and left a scan input at FF 7.7 ps short.
+* The hold margins are 15 ps at FF (10 before) and at SS (5 before).
+* On the global routes, setup is repaired with a 15 ps margin (5 before), then hold at SS with a
+  15 ps margin, then setup again.
+* ``ECO_REPAIR`` defaults to 0 (R10: the ECO's incremental detailed route failed).
+
+Repair, global route and detailed route
+---------------------------------------
+
+::
+
+    FIGURE hold leaf_split nets 22 buffers 23
+    FIGURE hold ff setup_wns_ps 236.2 setup_tns_ps 0.0 hold_wns_ps 13.6 hold_tns_ps 0.0
+    FIGURE hold hold_buffer_area_um2 444.0 cell_area_um2 7082.0 hold_share_pct 6.27
+    FIGURE repair ss setup_wns_ps 8.3 setup_tns_ps 0.0 hold_wns_ps 15.5 hold_tns_ps 0.0
+    FIGURE route ss setup_wns_ps -56.1 setup_tns_ps -1156.8 hold_wns_ps 11.6 hold_tns_ps 0.0
+    FIGURE grt ss setup_wns_ps 15.5 setup_tns_ps 0.0 hold_wns_ps 15.1 hold_tns_ps 0.0
+    FIGURE grt instances 56600 utilisation_pct 53.3
+    FIGURE drt violations 0
+    FIGURE drt instances 56600 utilisation_pct 53.3
+
+The wider FF margin cost hold buffers: 6.27% of the cell area (R10: 4.18%), still under 8%, and
+2,100 more instances. Global route has no overflow, and setup and hold at SS are met there with
+their margins. Detailed routing took 70 minutes at 8 threads and left no violation in the
+router's own count.
+
+Routed, extracted at each corner in its own session (the ECO stages, report only)::
+
+    FIGURE 5_6_eco_setup_routed ss setup_wns_ps 8.2 setup_tns_ps 0.0 hold_wns_ps -4.2 hold_tns_ps -7.1
+    FIGURE 5_6_eco_routed ff setup_wns_ps 259.0 setup_tns_ps 0.0 hold_wns_ps -0.3 hold_tns_ps -0.3
+
+Against R10 (SS setup -4.2 ps, SS hold -23.0 ps, FF hold -10.7 ps), setup at SS is met and the
+hold misses of the flow's own SDC are down to 4.2 ps at SS and 0.3 ps at FF.
