@@ -47,3 +47,39 @@ Routed, extracted at each corner in its own session (the ECO stages, report only
 
 Against R10 (SS setup -4.2 ps, SS hold -23.0 ps, FF hold -10.7 ps), setup at SS is met and the
 hold misses of the flow's own SDC are down to 4.2 ps at SS and 0.3 ps at FF.
+
+.. figure:: img/r11_routed.png
+
+   The routed block of run R11, signal wiring without the supply mesh (``flow/image_final.tcl``
+   on the final database, scaled to 900 pixels).
+
+Sign-off of the timing with the corrected functional scan budget
+----------------------------------------------------------------
+
+From a clone of commit 58b5161 (the SDC of commit 63552b5), with its build folder linked to this
+run's, ``signoff run signoff/delano_amc.toml --only slack,sdc,clocks,constrained,exceptions -j 6
+--out build/signoff/r11_head``::
+
+    FAIL  slack        48 of 56 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row ...: remove the row
+            fail pending/hold/func/FF: nothing fails under the pending row ...: remove the row
+            fail hold/shift/SS: -0.015128 ns (at least 0), ring_in_data[2] to reg_write_data[2]_reg/D; 15 of 16822 endpoints miss
+            fail hold/shift/TT: -0.010089 ns (at least 0), ring_in_data[2] to reg_write_data[2]_reg/D; 15 of 16822 endpoints miss
+            fail hold/shift/FF: -0.003436 ns (at least 0), ring_in_data[4] to reg_write_data[4]_reg/D; 11 of 16822 endpoints miss
+            fail hold/capture/SS, TT, FF: the same paths and figures
+    PASS  constrained  26 of 26 items passed
+    PASS  clocks       45 of 45 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          31 of 31 items passed
+    SIGNOFF FAIL delano_amc (not signed off): 4 passed; failed: slack; not run: ...
+
+Sign-off's figures: setup +8.2 ps at SS, +194.5 at TT, +262.2 at FF in func (+986.4 ps in shift
+and capture at SS); functional hold +7.0 ps at SS, +6.7 at TT, +2.7 at FF; shift and capture hold
+-15.1, -10.1 and -3.4 ps; worst clock slew 41.8 ps; port skew 25.1 ps; clock latency 767 ps.
+
+The functional mode is closed at every corner. ``scan_in[8]``'s setup passes with the budget
+counted from ``ring_clk``, and the functional hold at FF passes with the split ahead of the FF
+repair. What is left is hold at the ring node's ports in shift and capture, down from 33.9 ps at
+SS to 15.1 ps: the 15 ps margins of the flow's SDC do not cover the difference between the
+flow's merged SDC and sign-off's test modes at those ports. ``signoff/pending`` now holds these
+two rows only.

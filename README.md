@@ -7,7 +7,7 @@ to the host bridge as host atomics. It accepts one request and issues one flush 
 937.5 MHz in ASAP7, as one flat block of about 48,000 placed instances and twelve fakeram macros, with
 full scan on four staggered shift clocks, clock gating and memory BIST.
 
-![Routed block, signal wiring without the supply mesh, run R10](runs/img/r10_routed.png)
+![Routed block, signal wiring without the supply mesh, run R11](runs/img/r11_routed.png)
 
 The specification is in [doc/](doc/index.rst): the [plan](doc/plan.rst), the
 [interface](doc/interface.rst), the [protocol models](doc/models.rst), the
@@ -16,24 +16,25 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is not signed off. The last full pass to GDS and sign-off is
-[run R10](runs/r10_tree_rework_and_routed_repair.rst): flush buffer depth 4, the core sized for
-53%, the reworked clock tree and setup repair on the global routes, from a clone of commit
-a235384 with the report fix of commit 307806c, `make signoff NUM_CORES=8 ECO_REPAIR=0`. Its
-sign-off run gave SIGNOFF FAIL with 23 checks passing and the project's own checks all passing;
-every miss left is a hold or setup slack item, listed with its cause in `signoff/pending`. Seven
-pending rows of R06 (shift setup, port skew, clock slew, the functional scan port budgets, M4
-spacing and `test_clocks` on the final netlist) passed in R10 and were removed. Run R11 (commit
-84cb24b: the long-leaf split ahead of the FF hold repair, 15 ps hold margins, SS hold repair on
-the global routes) was started from R10's tree; its results are not in the figures below.
+The design is not signed off. The last full passes to GDS and sign-off are
+[run R10](runs/r10_tree_rework_and_routed_repair.rst) (commit a235384 with the report fix
+307806c) and [run R11](runs/r11_repair_order_and_margins.rst) (commit 84cb24b with 307806c):
+flush buffer depth 4, the core sized for 53%, the reworked clock tree, and setup and hold repair
+with margins before detailed routing. R10's sign-off run gave SIGNOFF FAIL on slack alone, with 23
+checks and every project check passing; seven pending rows of R06 passed there and were removed.
+On R11's layout, `signoff run --only slack,sdc,clocks,constrained,exceptions` with the
+functional SDC of commit 63552b5 passes clocks, sdc, constrained and exceptions, and in slack
+every functional item: what fails is hold in shift and capture at the ring node's ports, by 15.1
+ps at SS, 10.1 at TT and 3.4 at FF, the two rows left in `signoff/pending`. R11's full
+`make signoff` ran with the SDC of 307806c; its verdict is in the run record.
 
 **RTL freeze** was declared at commit 562c943. The one change since is the flush buffer depth, set
 from the placed instance count, as the plan's section on the depth explains.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1,067 ps at SS, 32 ps setup uncertainty, 5% OCV | -154.8 ps at SS from `scan_in[8]` (a functional scan budget against the wrong clock, see `signoff/pending`); -4.2 ps at one register endpoint; +94.1 ps at TT, +232.6 ps at FF | R10 |
-| Hold | all modes and corners | func: +1.8 ps at SS, +3.2 at TT, -7.7 at FF; shift and capture: -33.9 ps at SS, -20.5 at TT, -13.9 at FF, at the ring node's ports | R10 |
+| Core clock | 1,067 ps at SS, 32 ps setup uncertainty, 5% OCV | +8.2 ps at SS, +194.5 ps at TT, +262.2 ps at FF (R10: -154.8 ps at SS from `scan_in[8]`, whose functional budget counted from the wrong clock until commit 63552b5) | R11 with 63552b5's SDC |
+| Hold | all modes and corners | func: +7.0 ps at SS, +6.7 at TT, +2.7 at FF; shift and capture: -15.1 ps at SS, -10.1 at TT, -3.4 at FF at the ring node's ports (R10: -33.9 at SS) | R11 with 63552b5's SDC |
 | Sustained rate | 990 requests and 990 flushes per 1,000 cycles | 998.8 and 998.5 at depth 4 | sign-off bench, R10 |
 | Size | about 48,000 placed instances | 48,411 at detailed placement (42,879 cells synthesised); 54,463 routed (49,108 cells besides the taps) | R09, R10 |
 | Outline | near 1.6:1 at 53% | core 235.87 x 146.88 um, die 240.19 x 151.20 um (36,317 um2, limit 37,420); 52.9% routed | R10 |
@@ -44,8 +45,8 @@ from the placed instance count, as the plan's section on the depth explains.
 | Hold buffers | under 8% of cell area | 4.17% (289.3 of 6,930.9 um2) | R10 |
 | Idle power | at most 15% of full load | 13.1% (1.470 of 11.200 mW, SS, extracted) | R10 |
 | Shift IR drop | 2.4% at its own power | 0.16% per rail (SS, extracted) | R10 |
-| Clock tree | slew under 60 ps at TT, port skew within the budget | sign-off `clocks` passes: worst clock slew 39.3 ps, port skew 23.6 ps | R10 |
-| Functional, shift and capture modes | closed at every corner | open: the slack items in `signoff/pending` | R10 |
+| Clock tree | slew under 60 ps at TT, port skew within the budget | sign-off `clocks` passes: worst clock slew 39.3 ps, port skew 23.6 ps (R11: 41.8 and 25.1) | R10, R11 |
+| Functional, shift and capture modes | closed at every corner | functional mode closed at SS, TT and FF; shift and capture open on hold at the ring ports | R11 with 63552b5's SDC |
 
 Closed: synthesis to GDS from a clean checkout by `make` (R06, and R10 with the front stages of
 R09 whose content stamps agreed); in R10 the sign-off checks lock, size, structure, design,
@@ -58,12 +59,11 @@ views with the timing models within 3 ps of the block at SS, TT and FF, and the 
 mode ([run R08](runs/r08_handoff_views.rst) on R06; rebuilt by R10's `make signoff`); the two
 protocol models (`make model`).
 
-Open (each with its figure and cause in `signoff/pending`): functional setup at SS, where
-`scan_in[8]` was budgeted against `core_clk` but feeds a ring node register (the functional SDC
-now counts it from `ring_clk`, commit 63552b5, which no layout run has used yet); hold in shift and
-capture at the ring node's ports, whose registers are clocked through the ring's test padding
-later than group 2's mean; functional hold at FF behind the long-leaf split (R11's change). The
-routed ECO does not work with this router (its incremental detailed route rerouted the whole
+Open (with its figure and cause in `signoff/pending`): hold in shift and capture at the ring
+node's ports, whose registers are clocked in the test modes through the ring's test padding
+later than group 2's mean; the fix left is a hold repair session on each test mode's own SDC, or
+a shorter ring test branch. A full sign-off run with the SDC of commit 63552b5 has not been made.
+The routed ECO does not work with this router (its incremental detailed route rerouted the whole
 block over its wires and crashed in R10), so `ECO_REPAIR` defaults to 0 and the margins before
 detailed routing stand in for it. Release 1.0 needs SIGNOFF PASS and has not been made.
 Listed weaknesses: mutants that no port can show survive in the SRAM wrappers' test-mode bypass,
