@@ -277,7 +277,8 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - serious
      - The split runs ahead of the FF hold repair, and the hold margins are 15 ps at FF and SS,
        with an SS hold repair on the global routes.
-     - R11
+     - R11: functional hold met at every corner (+2.7 ps at FF at worst); the ring ports in shift
+       and capture still miss by 15.1 ps at SS, which stays open
    * - 30
      - The routed ECO's incremental detailed route took every net of the block as its work again,
        on top of the existing wires (606,200 violations 30% into its first pass), and ended in a
@@ -299,8 +300,7 @@ Where the covering run is not yet a routed sign-off run, the row says so.
        of setup at SS (R10).
      - serious
      - The functional SDC counts ``scan_in[8]`` from ``ring_clk``, with the same 427 ps budget.
-     - Constraint read on the R10 stitched database (the path then meets the ring period); a
-       layout run with it is open
+     - Sign-off's slack check on the R11 layout with this SDC: functional setup +8.2 ps at SS
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two
