@@ -108,10 +108,10 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 54,463 instances, 52.9% routed; cell area 6,930.9 um2
    * - :doc:`r11_repair_order_and_margins`
      - 84cb24b, with 307806c for the reports
-     - routed; sign-off running when this row was written
-     - +8.2 routed (flow SDC, SS)
-     - 0 routed (flow SDC, SS)
-     - -4.2 at SS, -0.3 at FF routed (flow SDC)
+     - routed; timing sign-off (slack, sdc, clocks, constrained, exceptions) with 63552b5's SDC
+     - +8.2 (func, SS)
+     - 0 (func); the test modes meet setup
+     - func +2.7 at FF at worst; shift and capture -15.1 at SS at the ring ports
      - 0
      - router 0 violations
      - 56,600 instances, 53.3%; hold buffers 6.28% of cell area

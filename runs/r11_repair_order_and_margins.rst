@@ -3,7 +3,9 @@ R11 Repair order and margins before detailed routing
 
 A clean clone of commit 84cb24b, with the report fix of commit 307806c pulled in before the hand-off
 stage, ``make grt NUM_CORES=8`` and then ``make signoff NUM_CORES=8 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record`` (``ECO_REPAIR`` now defaults to 0). The build folder was seeded with
+SIGNOFF_FLAGS=--record`` (``ECO_REPAIR`` now defaults to 0). That make had built the GDS, the
+hand-off views and the timing reports, and was writing the power reports, when this record was
+written; its full sign-off run had not started, so its verdict is not recorded here. The build folder was seeded with
 R10's results up to the first repair after the tree (synthesis, floorplan, placement, stitch,
 tree and setup repair), whose content stamps agreed at this commit; every stage from the FF hold
 repair on ran in this run. The functional scan budget fix of commit 63552b5 came later and is not

@@ -26,7 +26,8 @@ On R11's layout, `signoff run --only slack,sdc,clocks,constrained,exceptions` wi
 functional SDC of commit 63552b5 passes clocks, sdc, constrained and exceptions, and in slack
 every functional item: what fails is hold in shift and capture at the ring node's ports, by 15.1
 ps at SS, 10.1 at TT and 3.4 at FF, the two rows left in `signoff/pending`. R11's full
-`make signoff` ran with the SDC of 307806c; its verdict is in the run record.
+`make signoff`, with the SDC of 307806c, had not finished when these figures were written; its
+verdict is not recorded. The figures below come from commit 048e21e's records.
 
 **RTL freeze** was declared at commit 562c943. The one change since is the flush buffer depth, set
 from the placed instance count, as the plan's section on the depth explains.
