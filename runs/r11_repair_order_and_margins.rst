@@ -85,3 +85,25 @@ repair. What is left is hold at the ring node's ports in shift and capture, down
 SS to 15.1 ps: the 15 ps margins of the flow's SDC do not cover the difference between the
 flow's merged SDC and sign-off's test modes at those ports. ``signoff/pending`` now holds these
 two rows only.
+
+Hand-off views and reports of this layout
+-----------------------------------------
+
+From this run's ``make signoff`` (SDC of commit 307806c)::
+
+    PASS model_check: 310 setup and hold figures of build/handoff/delano_amc_ss.lib within 3.0 ps of the block (ss)
+    PASS model_check: 310 setup and hold figures of build/handoff/delano_amc_tt.lib within 3.0 ps of the block (tt)
+    PASS model_check: 310 setup and hold figures of build/handoff/delano_amc_ff.lib within 3.0 ps of the block (ff)
+    FIGURE timing capture ss capture_clk2 hold wns_ps -15.1 failing 15 tns_ps -125.4
+    FIGURE timing shift ss shift_clk2 hold wns_ps -7.9 failing 11 tns_ps -33.7
+    FIGURE power func_full ss total_mw 43.100
+    FIGURE power func_idle ss total_mw 3.010
+    FIGURE power shift ss total_mw 6.010
+    FIGURE ir func_full ss VDD drop_mv 5.250 drop_pct 0.830 drop_125_pct 1.037
+    FIGURE ir shift ss VDD drop_mv 0.988 drop_pct 0.160 drop_125_pct 0.200
+
+    PASS idle_power: idle 1.480 mW is 13.1% of full load 11.300 mW (SS, extracted parasitics, build/flow/6_final.odb)
+
+The idle power check ran inside the reports step, whose power reports read its dumps. The
+reports' shift figure for ``shift_clk2`` (-7.9 ps) is smaller than sign-off's shift item (-15.1
+ps); the difference was not examined.

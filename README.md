@@ -44,7 +44,7 @@ from the placed instance count, as the plan's section on the depth explains.
 | Scan chains | at most 700 flops, within 5% | 16 chains of 480 to 498 flops (3.8%), one lockup latch | R10 |
 | SRAM clock lead | at least 45 ps at FF | 53.9 to 78.2 ps at FF after the tree; sign-off `macros` passes | R10 |
 | Hold buffers | under 8% of cell area | 4.17% (289.3 of 6,930.9 um2) | R10 |
-| Idle power | at most 15% of full load | 13.1% (1.470 of 11.200 mW, SS, extracted) | R10 |
+| Idle power | at most 15% of full load | 13.1% (1.470 of 11.200 mW, SS, extracted; R11: 1.480 of 11.300 mW, 13.1%) | R10, R11 |
 | Shift IR drop | 2.4% at its own power | 0.16% per rail (SS, extracted) | R10 |
 | Clock tree | slew under 60 ps at TT, port skew within the budget | sign-off `clocks` passes: worst clock slew 39.3 ps, port skew 23.6 ps (R11: 41.8 and 25.1) | R10, R11 |
 | Functional, shift and capture modes | closed at every corner | functional mode closed at SS, TT and FF; shift and capture open on hold at the ring ports | R11 with 63552b5's SDC |
