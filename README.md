@@ -37,13 +37,13 @@ from the placed instance count, as the plan's section on the depth explains.
 | Core clock | 1,067 ps at SS, 32 ps setup uncertainty, 5% OCV | +8.2 ps at SS, +194.5 ps at TT, +262.2 ps at FF (R10: -154.8 ps at SS from `scan_in[8]`, whose functional budget counted from the wrong clock until commit 63552b5) | R11 with 63552b5's SDC |
 | Hold | all modes and corners | func: +7.0 ps at SS, +6.7 at TT, +2.7 at FF; shift and capture: -15.1 ps at SS, -10.1 at TT, -3.4 at FF at the ring node's ports (R10: -33.9 at SS) | R11 with 63552b5's SDC |
 | Sustained rate | 990 requests and 990 flushes per 1,000 cycles | 998.8 and 998.5 at depth 4 | sign-off bench, R10 |
-| Size | about 48,000 placed instances | 48,411 at detailed placement (42,879 cells synthesised); 54,463 routed (49,108 cells besides the taps) | R09, R10 |
-| Outline | near 1.6:1 at 53% | core 235.87 x 146.88 um, die 240.19 x 151.20 um (36,317 um2, limit 37,420); 52.9% routed | R10 |
+| Size | about 48,000 placed instances | 48,411 at detailed placement (42,879 cells synthesised); 54,463 routed (49,108 cells besides the taps); R11 56,600 routed | R09, R10, R11 |
+| Outline | near 1.6:1 at 53% | core 235.87 x 146.88 um, die 240.19 x 151.20 um (36,317 um2, limit 37,420); 52.9% routed (R11: 53.3%, flow figure) | R10, R11 |
 | SLVT share | at most 28% of cells | 7.4% | R10 |
 | Static IR drop | 2.4% at the workload's power (3% at 1.25 times) | sign-off `ir` passes, 0.73% | R10 |
 | Scan chains | at most 700 flops, within 5% | 16 chains of 480 to 498 flops (3.8%), one lockup latch | R10 |
 | SRAM clock lead | at least 45 ps at FF | 53.9 to 78.2 ps at FF after the tree; sign-off `macros` passes | R10 |
-| Hold buffers | under 8% of cell area | 4.17% (289.3 of 6,930.9 um2) | R10 |
+| Hold buffers | under 8% of cell area | 4.17% (289.3 of 6,930.9 um2); R11 with its 15 ps margins 6.28% (444.8 of 7,086.2 um2, flow figure) | R10, R11 |
 | Idle power | at most 15% of full load | 13.1% (1.470 of 11.200 mW, SS, extracted; R11: 1.480 of 11.300 mW, 13.1%) | R10, R11 |
 | Shift IR drop | 2.4% at its own power | 0.16% per rail (SS, extracted) | R10 |
 | Clock tree | slew under 60 ps at TT, port skew within the budget | sign-off `clocks` passes: worst clock slew 39.3 ps, port skew 23.6 ps (R11: 41.8 and 25.1) | R10, R11 |
