@@ -214,7 +214,9 @@ growth. So the depth was set to 4 after the RTL freeze, as a reasoned change: at
 synthesises to 42,891 cells and places 48,411 instances (cells, taps and end caps, and the 12
 macros) at detailed placement (run R09), 411 from the target against 2,743 at depth 6. The
 sustained rate holds at every depth: the sign-off workload run gives 998.8 requests and 998.5
-flushes per 1,000 cycles at depth 4 (run R09), and 999.5 and 999.2 at depth 6 (run R06).
+flushes per 1,000 cycles at depth 4 (run R09), and 999.5 and 999.2 at depth 6 (run R06). Routed
+at depth 4, the block holds 54,463 instances (run R10, 49,108 cells besides the taps) and 56,600
+with the wider hold margins of run R11.
 
 Clocking
 --------
@@ -363,8 +365,9 @@ caps took 7,695 um\ :sup:`2` for 5,808 um\ :sup:`2` synthesised at depth 6, 1.30
 the design synthesises to 5,415 um\ :sup:`2`, which gives about 7,190 um\ :sup:`2` routed and a core
 of (11,236 + 7,190) / 0.53 = 34,766 um\ :sup:`2`. On the site width and a whole number of 2.16 um
 row steps this is 235.87 x 146.88 um (1.61:1), in a die of 240.19 x 151.20 um (36,317
-um\ :sup:`2`, under the 37,420 um\ :sup:`2` of the specification's limits). The routed area at depth
-4 must confirm it within one point of 53%.
+um\ :sup:`2`, under the 37,420 um\ :sup:`2` of the specification's limits). Routed at depth 4
+the cells took 6,931 um\ :sup:`2` and the layout 52.9% of the core (run R10, the project's layout
+check), within one point of 53%; with the wider hold margins of run R11, 53.3% (flow figure).
 
 Regions
 ~~~~~~~
