@@ -1,12 +1,20 @@
 # Timing ECO on the routed database, one corner a session
 # eco_setup.tcl runs it at SS (setup, then hold there), eco_hold.tcl at FF (hold). Each reads
-# the routed wires' extracted parasitics, repairs only where the routed slack fails, and routes
-# the changed nets again. The stage passes the database on unchanged when nothing fails.
+# the routed wires' extracted parasitics and repairs only where the routed slack fails. With
+# ECO_REPAIR=1 it buffers and resizes and routes the changed nets again; with ECO_REPAIR=0, the
+# default, it swaps cell thresholds only, which needs no routing. The stage passes the database
+# on unchanged when nothing fails.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
 load_built_stage $eco_input $eco_corner
 set block [ord::get_db_block]
+
+# The flow SDC bounds the ring inputs' hold in the test modes 30 ps tighter than sign-off does,
+# and the ECO keeps that bound: its figures for those paths are 30 ps below sign-off's, and what it
+# repairs there keeps the margin. (A second input delay on the same clock and reference does not
+# replace the first, and the sign-off command's SDC helpers refuse to unset one with a reference
+# pin, so the bound can't be relaxed here.)
 
 # Extraction drops the router's patches from the wires, so the database is written before each
 # extraction: here as it came, and again after an incremental route. Run R06 saved it after
@@ -27,11 +35,186 @@ proc extract_routed {name} {
 extract_routed ${eco_output}_before
 report_corner_summary ${eco_output}_routed $eco_corner
 
+# Threshold swap ECO, the routed repair when ECO_REPAIR=0
+# The kit's R, L and SL variants of a cell have the same outline and pins (their LEF files differ
+# only in the threshold implant layers), so a swap changes no wire and needs no routing. Setup
+# misses at SS take a faster variant of a data path cell (R to L, L to SL); hold misses take a
+# slower one (SL to L, L to R). Each swap is kept only if the other check at that cell's pins
+# keeps its guard: a session sees one corner, so a setup swap must leave hold at SS well clear
+# (the faster cell also shortens hold at FF), and a hold swap at FF must leave setup at FF far
+# above what SS would need. Registers, clock gates, macros and clock tree cells are not swapped.
+# The SLVT share stays under the guard below the specification's 28%.
+set swap_hold_guard_ss 30.0
+set swap_setup_guard [dict create ss 30.0 ff 500.0]
+set swap_slvt_share_guard 0.20
+set swap_passes 12
+set swap_paths 400
+
+proc swap_variant {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem tag]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $tag] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+proc swap_candidate {inst} {
+  set master [[$inst getMaster] getName]
+  if {[$inst isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc swap_pin_slack {inst min_max} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_$min_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slvt_count {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAP|FILL|DECAP)} $master] || [$inst isBlock]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
+}
+
+# One check's repair: swap cells on the failing paths towards the direction that helps it, while
+# the other check at each cell keeps its guard; a swap that breaks a guard is undone.
+proc swap_repair {check} {
+  global eco_corner swap_hold_guard_ss swap_setup_guard swap_slvt_share_guard swap_passes \
+    swap_paths swaps
+  set block [ord::get_db_block]
+  if {$check eq "setup"} {
+    set path_delay max
+    set direction faster
+    set other min
+    set guard $swap_hold_guard_ss
+  } else {
+    set path_delay min
+    set direction slower
+    set other max
+    set guard [dict get $swap_setup_guard $eco_corner]
+  }
+  lassign [slvt_count] slvt cells
+  set total 0
+  for {set pass 0} {$pass < $swap_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay $path_delay -group_path_count $swap_paths \
+      -endpoint_path_count 1 -slack_max 0.0]
+    if {[llength $ends] == 0} {
+      break
+    }
+    # The cells of every failing path first, since a swap invalidates the paths found
+    set names {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell] == 1 && [lsearch -exact $names [get_full_name $cell]] < 0} {
+          lappend names [get_full_name $cell]
+        }
+      }
+    }
+    set swapped 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![swap_candidate $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set variant [swap_variant $master $direction]
+      if {$variant eq ""} {
+        continue
+      }
+      set to_slvt [string match *_SL $variant]
+      if {$to_slvt && $slvt + 1 > $swap_slvt_share_guard * $cells} {
+        continue
+      }
+      set db_variant [[ord::get_db] findMaster $variant]
+      if {$db_variant eq "NULL"} {
+        continue
+      }
+      set before [swap_pin_slack $inst $path_delay]
+      $inst swapMaster $db_variant
+      if {[swap_pin_slack $inst $other] < $guard || [swap_pin_slack $inst $path_delay] <= $before} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      lappend swaps [list $name $master $variant]
+      incr slvt [expr {$to_slvt - [string match *_SL $master]}]
+      incr swapped
+    }
+    incr total $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  puts [format "FIGURE %s swap %s cells %d slvt_share_pct %.2f" $::eco_output $check $total \
+    [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+# The routed database stands as it was saved before extraction, which drops the router's
+# patches, so the swaps are applied to the saved file in a session of their own.
+proc threshold_swap_eco {} {
+  global eco_corner eco_output build swaps
+  set swaps {}
+  if {$eco_corner eq "ss" && [sta::worst_slack -max] < 0} {
+    swap_repair setup
+  }
+  if {[sta::worst_slack -min] < 0} {
+    swap_repair hold
+  }
+  report_corner_summary ${eco_output}_swapped $eco_corner
+  if {[llength $swaps] == 0} {
+    return
+  }
+  set list_file $build/${eco_output}_swaps.tcl
+  set out [open $list_file w]
+  puts $out "# Threshold swaps of stage $eco_output, applied by flow/eco.tcl (generated)"
+  puts $out "source \$::env(FLOW_DIR)/common.tcl"
+  puts $out "read_physical_libraries"
+  puts $out "read_db \$::env(FLOW_BUILD)/$eco_output.odb"
+  puts $out "set block \[ord::get_db_block\]"
+  foreach swap $swaps {
+    lassign $swap name from to
+    puts $out "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $to\]"
+  }
+  puts $out "write_db \$::env(FLOW_BUILD)/$eco_output.odb"
+  close $out
+  # The applying session's log lines go to this stage's log
+  puts [exec openroad -no_init -threads 1 -exit $list_file 2>@1]
+  puts [format "FIGURE %s threshold_swaps %d applied to %s.odb" $eco_output [llength $swaps] $eco_output]
+}
+
 set setup_failing [expr {$eco_corner eq "ss" && [sta::worst_slack -max] < 0}]
 set hold_failing [expr {[sta::worst_slack -min] < 0}]
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   if {$setup_failing || $hold_failing} {
-    puts "FIGURE $eco_output repair skipped (ECO_REPAIR=0) with failing slack"
+    puts "FIGURE $eco_output buffering repair skipped (ECO_REPAIR=0) with failing slack"
+    threshold_swap_eco
   }
   set setup_failing 0
   set hold_failing 0

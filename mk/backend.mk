@@ -20,11 +20,12 @@ BACKEND_LOGS := $(FLOW_BUILD)/logs
 BACKEND_SCRIPTS := flow/common.tcl flow/settings.tcl
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-# ECO_REPAIR=0 leaves the routed database as it is: the ECO stages then only report. It is the
-# default because the incremental detailed route of the ECO does not work with this router: in
-# run R10, after one resized cell and twelve moved, it routed the whole block again on top of the
-# existing wires (606,200 violations 30% into its first pass) and the stage ended in a
-# segmentation fault. The repair margins before detailed routing stand in for it.
+# ECO_REPAIR=0 repairs the routed database by threshold swaps alone (flow/eco.tcl), which change
+# no wire. It is the default because the buffering repair's incremental detailed route does not
+# work with this router: in run R10, after one resized cell and twelve moved, it routed the whole
+# block again on top of the existing wires (606,200 violations 30% into its first pass) and the
+# stage ended in a segmentation fault. The repair margins before detailed routing and the swaps
+# stand in for it.
 ECO_REPAIR ?= 0
 
 BACKEND_ENV = ECO_REPAIR=$(ECO_REPAIR) QT_QPA_PLATFORM=offscreen FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) \

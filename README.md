@@ -88,7 +88,7 @@ nothing, an illegal macro or an unconnected supply), `signoff run --early` on th
 and the floorplan check. Other targets: `make bench` (the twelve bench runs), `make place`,
 `make model` (the Murphi protocol models, outside CI), `make signoff` (everything to GDS, the full
 sign-off run and the project's own checks side by side; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`; the routed ECO stages report only unless `ECO_REPAIR=1`), `make handoff`
+`runs/signoff.csv`; the routed ECO swaps cell thresholds only, which needs no routing, unless `ECO_REPAIR=1`, which buffers and routes again), `make handoff`
 (views and the model check; `make handoff-cases` shows the check failing on a bad model),
 `make reports` (timing, power and static drop of every mode), `make flow-image-final` (the routed
 picture).
