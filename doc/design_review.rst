@@ -284,9 +284,12 @@ Where the covering run is not yet a routed sign-off run, the row says so.
        on top of the existing wires (606,200 violations 30% into its first pass), and ended in a
        segmentation fault (R10).
      - serious
-     - Not fixable in the flow: ``ECO_REPAIR`` defaults to 0 and the ECO stages report only; the
-       repair margins before detailed routing stand in for a routed repair.
-     - R10 (the failing stage and a second session on a copy of its input)
+     - The buffering ECO is not usable with this router, so ``ECO_REPAIR`` defaults to 0. The
+       routed repair is then a threshold swap: the kit's R, L and SL variants of a cell share
+       outline and pins, so a swap changes no wire, and the swaps are applied to the database
+       saved before extraction. The repair margins before detailed routing carry the rest.
+     - R10 (the failing stage and a second session on a copy of its input); the swap ECO on R11's
+       routed database (32 swaps at SS, hold -34.2 to -20.9 ps under the flow SDC) and in R12
    * - 31
      - ``make signoff`` on a fresh build stopped at the power reports, which read the workload
        dumps of the idle power check before the checks had run (R10).
@@ -301,6 +304,19 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - serious
      - The functional SDC counts ``scan_in[8]`` from ``ring_clk``, with the same 427 ps budget.
      - Sign-off's slack check on the R11 layout with this SDC: functional setup +8.2 ps at SS
+   * - 33
+     - In shift and capture the ring inputs missed hold at the ring node's registers by 15.1 ps at
+       SS, 10.1 at TT and 3.4 at FF (R11). Their budget counts from group 2's register nearest
+       the mean, on a bank tree; the ring registers take the same test clock through the ring
+       mux's padded test input. The branches part at the group buffer, and on the routed
+       parasitics the ring register's clock came 112 ps after the reference where the global
+       route estimate had 91 ps, more than the 15 ps repair margin. The flow's merged SDC read
+       the routed paths as sign-off did (-16.4 ps at SS).
+     - serious
+     - The flow SDC bounds these inputs' hold in the test modes 30 ps tighter than sign-off, for
+       repair only; their setup budgets are unchanged. The routed threshold swap ECO (row 30)
+       repairs what is left.
+     - R12 (the full run from a clean checkout)
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -2,10 +2,19 @@ Integration notes
 =================
 
 Delano-AMC is delivered as one hard block, ``delano_amc``, with its twelve SRAM macros inside. The
-die of the routed block is 240.57 x 151.20 um, with a core of 236.25 x 146.88 um and the origin at
-the lower left corner (run R06). The block meets the network pipeline on its west edge and the host bridge on its east edge. The register ring, the
-clocks, the resets and the test controller connect on the south edge. Port behaviour, reset lengths
-and the register map are specified in :doc:`interface`.
+block meets the network pipeline on its west edge and the host bridge on its east edge. The
+register ring, the clocks, the resets and the test controller connect on the south edge. Port
+behaviour, reset lengths and the register map are specified in :doc:`interface`.
+
+The figures of these notes that come from a layout (outline, insertion delay, chains, pins, bump
+sites, static drop, power, model check and slack) are written by ``scripts/integration_tables.py``
+from the built files of the run named with each.
+
+.. generated: outline
+
+The die of the routed block is 240.19 x 151.20 um (36,317 um2), with a core of 235.87 x 146.88 um and the origin at the lower left corner (run R11).
+
+.. end generated: outline
 
 Clocks
 ------
@@ -37,7 +46,9 @@ trees are built and the insertion delay from the port to the registers is in the
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The chip balances its tree to the clock
 port, not to the registers.
 
-.. list-table:: Insertion delay from the clock port to the registers, fastest to slowest, nominal (run R08)
+.. generated: insertion
+
+.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R11)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -46,17 +57,19 @@ port, not to the registers.
      - TT
      - FF
    * - ``core_clk``
-     - 445 to 839 ps
-     - 312 to 557 ps
-     - 237 to 404 ps
+     - 418 to 685 ps
+     - 301 to 486 ps
+     - 232 to 372 ps
    * - ``ring_clk``
-     - 103 to 135 ps
-     - 73 to 93 ps
-     - 56 to 70 ps
+     - 104 to 114 ps
+     - 74 to 82 ps
+     - 57 to 63 ps
    * - ``test_clk``
-     - 56 to 71 ps
-     - 40 to 47 ps
-     - 31 to 34 ps
+     - 58 to 61 ps
+     - 42 to 44 ps
+     - 32 to 34 ps
+
+.. end generated: insertion
 
 The block's constraints assume the port budgets below, with a ``BUFx2_ASAP7_75t_R`` driving every
 input and 10 fF on every output.
@@ -173,8 +186,8 @@ The chip's test controller drives the block as follows.
    is quiet.
 4. Shift: present the data of group k's chains on ``scan_in[4k]`` to ``scan_in[4k+3]`` 4 ns before
    Ek and hold it past Ek. ``scan_out`` of group k changes after Ek, and is sampled before the next
-   rising edge of the same group. One bit moves per frame in every chain, so the longest chain
-   (557 flops, run R06) takes 557 frames.
+   rising edge of the same group. One bit moves per frame in every chain, so a full load takes as
+   many frames as the longest chain has flops (see the chains table below).
 5. Capture: drop ``scan_en`` the same way. All four groups pulse together at E0 in each capture
    frame.
 6. Shift again to unload, as in step 4.
@@ -185,7 +198,9 @@ element in shift order with its kind (flop or lockup latch), instance, group and
 the ``scan_in`` bit inverted. ``scan_groups.txt`` gives each group's clock roots, shift clock, flop
 count and chains.
 
-.. list-table:: Chains and shift groups (run R06)
+.. generated: chains
+
+.. list-table:: Chains and shift groups (run R11)
    :header-rows: 1
    :widths: 12 20 20 24 24
 
@@ -197,23 +212,25 @@ count and chains.
    * - 0
      - ``shift_clk0``
      - 0 to 3
-     - 2,226 (556 to 557 a chain)
+     - 1,989 (497 to 498 a chain)
      - none
    * - 1
      - ``shift_clk1``
      - 4 to 7
-     - 2,205 (551 to 552)
+     - 1,968 (492 a chain)
      - none
    * - 2
      - ``shift_clk2``
      - 8 to 11
-     - 2,104 (540)
-     - chain 11 crosses into group 3 through ``scan_lockup_chain11`` (element 485)
+     - 1,867 (480 to 481 a chain)
+     - chain 11 crosses into the next group through ``scan_lockup_chain11`` (element 426)
    * - 3
      - ``shift_clk3``
      - 12 to 15
-     - 2,215 (539 to 540)
+     - 1,978 (480 to 481 a chain)
      - none
+
+.. end generated: chains
 
 Pins and layers
 ---------------
@@ -221,7 +238,9 @@ Pins and layers
 The pins are placed on M4 on the west and east edges and on M5 on the south edge. The north edge
 has no pins.
 
-.. list-table:: Pins by interface (run R06; positions in um from the lower left corner)
+.. generated: pins
+
+.. list-table:: Pins by interface (run R11; positions in um from the lower left corner)
    :header-rows: 1
    :widths: 22 34 10 10 24
 
@@ -234,59 +253,67 @@ has no pins.
      - ``req_valid``, ``req_ready``, ``req_data[127:0]``
      - West
      - 130
-     - y 12.8 to 100.7
+     - y 4.5 to 100.7
    * - Fences
      - ``fence_valid``, ``fence_ready``, ``fence_class[1:0]``, ``fence_done``
      - West
      - 5
-     - y 30.8 to 34.1
+     - y 31.0 to 38.3
    * - Flushes
      - ``flush_valid``, ``flush_ready``, ``flush_data[127:0]``
      - East
      - 130
-     - y 2.6 to 61.4
+     - y 11.6 to 61.0
    * - Register ring
      - ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``, ``ring_out_data[15:0]``
      - South
      - 34
-     - x 139.9 to 170.2
+     - x 138.7 to 170.0
    * - Clocks
      - ``core_clk``, ``ring_clk``, ``test_clk``
      - South
      - 3
-     - x 87.9 to 92.5
+     - x 86.3 to 95.5
    * - Resets
      - ``core_rst_n``, ``ring_rst_n``, ``test_rst_n``
      - South
      - 3
-     - x 87.7 to 137.0
+     - x 89.4 to 168.1
    * - Test
      - ``test_mode``, ``scan_en``, ``test_frame``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - South
      - 35
-     - x 70.4 to 169.5
+     - x 70.2 to 168.7
 
-Signals inside the block are routed on M1 to M7 (M7 carries only a few hundred segments in R06),
-and M8 and M9 carry the power mesh. The LEF abstract covers every layer that the block uses with
-an obstruction over the whole block, so no layer is left for chip signals over the block and the
-chip routes around it. The block has no placement blockage that the chip must keep, and the macros
+.. end generated: pins
+
+Signals inside the block are routed on M1 to M7, and M8 and M9 carry the power mesh. The LEF
+abstract covers every layer that the block uses with an obstruction over the whole block, so no
+layer is left for chip signals over the block and the chip routes around it. The block has no placement blockage that the chip must keep, and the macros
 are inside the core.
 
 Power
 -----
 
 The block takes VDD and VSS from bumps directly above it. The bump plan is a 50 um grid centred on
-the die with VDD and VSS alternating, 16 um pads, so the block has 12 bump sites: columns at x 45.3,
-95.3, 145.3 and 195.3 um and rows at y 25.6, 75.6 and 125.6 um, with VDD where the column and row
-indices add up to an even number. Each bump lands on its own net's M9 straps, and the sign-off
-analysis feeds each bump at eight points on those straps (``flow/power_sources.toml``, generated
-from the grid). The chip's bump map must put its bumps on those sites. The supply is 0.63 V at SS.
+the die with VDD and VSS alternating and 16 um pads, with VDD where the column and row indices add
+up to an even number. Each bump lands on its own net's M9 straps, and the sign-off analysis feeds
+each bump at eight points on those straps (``flow/power_sources.toml``, generated from the grid).
+The chip's bump map must put its bumps on those sites. The supply is 0.63 V at SS.
+
+.. generated: bumps
+
+On this die the block has 12 bump sites: columns at x 45.1, 95.1, 145.1 and 195.1 um and rows at y 25.6, 75.6 and 125.6 um.
+
+.. end generated: bumps
 
 The static drop below is measured from the bump sites, at SS on the extracted layout, each rail
 on its own. The chip's own drop up to the bump sites comes on top, since the drops of the levels
 add. The limit is 2.4% at the workload's power and 3% at 1.25 times it.
 
-.. list-table:: Static drop at SS, extracted, from the bump sites (run R08)
+.. generated: drop
+
+.. list-table:: Static drop at SS, extracted, from the bump sites (run R11)
    :header-rows: 1
    :widths: 28 16 14 14 14 14
 
@@ -297,28 +324,32 @@ add. The limit is 2.4% at the workload's power and 3% at 1.25 times it.
      - VDD at 1.25 times
      - VSS at 1.25 times
    * - Functional, full rate
-     - 43.5 mW
-     - 0.84% (5.3 mV)
-     - 0.79% (5.0 mV)
-     - 1.05%
-     - 0.99%
+     - 43.10 mW
+     - 0.83% (5.2 mV)
+     - 0.67% (4.2 mV)
+     - 1.04%
+     - 0.84%
    * - Shift
-     - 6.24 mW
-     - 0.17% (1.1 mV)
-     - 0.17% (1.1 mV)
-     - 0.21%
-     - 0.21%
+     - 6.01 mW
+     - 0.16% (1.0 mV)
+     - 0.15% (1.0 mV)
+     - 0.20%
+     - 0.19%
    * - Capture
-     - 6.73 mW
-     - 0.18% (1.1 mV)
-     - 0.18% (1.1 mV)
-     - 0.23%
-     - 0.23%
+     - 6.48 mW
+     - 0.16% (1.0 mV)
+     - 0.16% (1.0 mV)
+     - 0.20%
+     - 0.20%
+
+.. end generated: drop
 
 The drop at 1.25 times the power is the solved drop scaled by 1.25, since the static solve is
 linear in the load currents.
 
-Power at SS, with the activity of each case (run R08):
+.. generated: power
+
+Power at SS, with the activity of each case (run R11):
 
 .. list-table::
    :header-rows: 1
@@ -329,23 +360,23 @@ Power at SS, with the activity of each case (run R08):
      - Total
      - Of it, macros
    * - Functional, full rate
-     - Workload bench on the final netlist, 1,000 ns of full-rate traffic (dump of the idle power
-       check)
-     - 43.5 mW
-     - 31.9 mW
+     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 178696 pins annotated
+     - 43.10 mW
+     - 31.90 mW
    * - Functional, idle
-     - The same run's idle window, clocks running
-     - 3.19 mW
+     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 178696 pins annotated
+     - 3.01 mW
      - 1.55 mW (leakage)
    * - Shift
-     - Random chain data: every scan flop output and ``scan_in`` toggles with probability 0.5 at
-       each 100 MHz group clock edge
-     - 6.24 mW
+     - Random data, 0.5 toggles per shift_clk0 cycle (10000 ps) at 7802 flop outputs
+     - 6.01 mW
      - 1.77 mW
    * - Capture
-     - Every flop output toggles with probability 0.5 per 100 MHz capture clock cycle
-     - 6.73 mW
+     - Random data, 0.5 toggles per capture_clk0 cycle (10000 ps) at 7817 flop outputs
+     - 6.48 mW
      - 2.06 mW
+
+.. end generated: power
 
 The macros have a typical view only, so their share is an estimate at every corner.
 
@@ -367,7 +398,9 @@ model's within 3 ps. The four asynchronous inputs (the three resets and ``scan_e
 and not compared, because their maximum delay ignores clock latency, which a Liberty arc can't
 express. The model gives them a setup against the clock pin that includes the insertion delay.
 
-.. list-table:: Model check (run R08)
+.. generated: model_check
+
+.. list-table:: Model check (run R11)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -377,16 +410,18 @@ express. The model gives them a setup against the clock pin that includes the in
      - Not compared
    * - SS
      - 310
-     - 0.00 ps
+     - 0.00 ps (PASS)
      - 4 (asynchronous inputs)
    * - TT
      - 310
-     - 0.00 ps
+     - 0.00 ps (PASS)
      - 4
    * - FF
      - 310
-     - 0.00 ps
+     - 0.00 ps (PASS)
      - 4
+
+.. end generated: model_check
 
 The check was seen to fail on a model whose rising setup figures were all set to 999 ps.
 
@@ -424,8 +459,8 @@ running any stage of the flow. ``make reports`` writes the timing, power and dro
 Weaknesses and open items
 -------------------------
 
-* The block is not signed off. The routed database of R06 was not repaired after routing, and its
-  timing stands as in the table below, with every miss listed in the sign-off pending list.
+* The block is not signed off. The worst slack of the last layout whose reports are built stands
+  in the table below, with every miss listed in the sign-off pending list.
 * The timing models cover the functional mode only. Shift and capture are timed by the block's own
   constraints on the final netlist.
 * The models are nominal, so the chip must apply its own derates to the block's arcs.
@@ -433,9 +468,11 @@ Weaknesses and open items
   through them is an estimate.
 * The shift and capture activities are statistical (0.5 toggles a flop per group clock cycle),
   not from a pattern set.
-* Four M4 spacing markers remain where each bank's two data macros abut (run R06).
+* The fakeram macros are empty cells in the GDS, black boxes at DRC and LVS.
 
-.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R08 on the R06 layout)
+.. generated: slack
+
+.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R11)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -444,26 +481,28 @@ Weaknesses and open items
      - TT
      - FF
    * - func setup
-     - -13.1 ps (17 endpoints, ``core_clk``)
-     - +136.0 ps
-     - +200.6 ps
+     - -183.3 ps (1 endpoint, ``ring_clk``)
+     - +74.8 ps
+     - +219.5 ps
    * - func hold
-     - -53.2 ps (7 endpoints, scan ports)
-     - -36.7 ps
-     - -25.3 ps
+     - +7.0 ps
+     - +6.7 ps
+     - +2.7 ps
    * - shift setup
-     - -1,987.5 ps (one endpoint, ``shift_clk1``)
-     - -1,840.8 ps
-     - -1,762.0 ps
+     - +986.4 ps
+     - +1,013.2 ps
+     - +1,028.0 ps
    * - shift hold
-     - -14.5 ps (13 endpoints, ``shift_clk2``)
-     - -12.5 ps
-     - -8.5 ps
+     - -7.9 ps (11 endpoints, ``shift_clk2``)
+     - -8.1 ps (14 endpoints, ``shift_clk2``)
+     - -5.4 ps (13 endpoints, ``shift_clk2``)
    * - capture setup
-     - met (+988.3 ps)
-     - met
-     - met
+     - +986.4 ps
+     - +1,013.2 ps
+     - +1,028.0 ps
    * - capture hold
-     - -8.3 ps (``capture_clk3``)
-     - -13.7 ps
-     - -15.2 ps
+     - -15.1 ps (15 endpoints, ``capture_clk2``)
+     - -10.1 ps (15 endpoints, ``capture_clk2``)
+     - -3.4 ps (11 endpoints, ``capture_clk2``)
+
+.. end generated: slack
