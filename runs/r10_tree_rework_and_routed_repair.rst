@@ -235,7 +235,9 @@ What the misses are
   mean arrival, from which their ports' minimum budget of 0 counts; with 5% OCV on the long
   uncommon branch the hold check fails. The flow's SDC, with the modes merged and ``test_mode``
   free, read the same paths about 40 ps better (+7.8 ps at SS on the global routes). The fix is a
-  hold repair session on each test mode's own SDC, or a shorter ring test branch.
+  hold repair session on each test mode's own SDC, or a shorter ring test branch. (Corrected in
+  the R12 record: that comparison set global route estimates against routed parasitics; on the
+  same routed parasitics the flow's SDC and sign-off's modes agree within 1.3 ps.)
 * ``hold/func/FF``: the long-leaf split came after the FF hold repair (see above); R11 changes
   the order.
 

@@ -5,7 +5,8 @@ A clean clone of commit 84cb24b, with the report fix of commit 307806c pulled in
 stage, ``make grt NUM_CORES=8`` and then ``make signoff NUM_CORES=8 SIGNOFF_JOBS=6
 SIGNOFF_FLAGS=--record`` (``ECO_REPAIR`` now defaults to 0). That make had built the GDS, the
 hand-off views and the timing reports, and was writing the power reports, when this record was
-written; its full sign-off run had not started, so its verdict is not recorded here. The build folder was seeded with
+written; its full sign-off run had not started, so its verdict is not recorded here (the run
+was later stopped unfinished, and its verdict does not exist). The build folder was seeded with
 R10's results up to the first repair after the tree (synthesis, floorplan, placement, stitch,
 tree and setup repair), whose content stamps agreed at this commit; every stage from the FF hold
 repair on ran in this run. The functional scan budget fix of commit 63552b5 came later and is not
@@ -85,6 +86,12 @@ repair. What is left is hold at the ring node's ports in shift and capture, down
 SS to 15.1 ps: the 15 ps margins of the flow's SDC do not cover the difference between the
 flow's merged SDC and sign-off's test modes at those ports. ``signoff/pending`` now holds these
 two rows only.
+
+Correction, from a later reading of this run's routed database (see the R12 record): the flow's
+merged SDC reads these paths as sign-off does, -16.4 ps at SS on the routed parasitics. What the
+margin did not cover is the change from the global route estimate (+16.0 ps for the same path)
+to the routed parasitics, which moved the ring register's test clock 21 ps later against the
+budget's reference register.
 
 Hand-off views and reports of this layout
 -----------------------------------------
