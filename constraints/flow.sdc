@@ -70,19 +70,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set port_delay_options {}
 
-# The ring inputs' hold in the test modes, 30 ps tighter for repair than sign-off times it. Their
-# budget counts from group 2's register nearest the mean, on a bank tree, and the ring node's
-# registers take the same test clock through the ring mux's padded test input. The two branches
+# The hold of the inputs that the ring node's registers capture in the test modes, 30 ps tighter
+# for repair than sign-off times it. The ring inputs' budget counts from group 2's register
+# nearest the mean, on a bank tree, and the ring node's registers take the same test clock
+# through the ring mux's padded test input. The two branches
 # part at the group buffer, and the routed parasitics move them apart by about 20 ps more than
 # the estimates do: in run R11 the ring register's clock came 91 ps after the budget's reference
 # at global route and 112 ps after it on the routed database, and 15 ps of repair margin left
 # -15.1 ps at SS in sign-off's shift and capture modes. Only the hold bound changes; the 4 ns
-# setup budget stays as sign-off has it.
+# setup budget stays as sign-off has it. scan_in[8] meets the same branch, since chain 8's first
+# register is the ring node's (see the functional scan budgets): in run R12, which bounded the ring
+# inputs alone, it was the one endpoint left, 5.6 ps short at SS in capture and 2.6 ps at FF in
+# shift, with the ring inputs at +16.3 and +5.1 ps.
 set ring_hold_tightening 30
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   foreach test_clock {shift_clk2 capture_clk2} {
     set_input_delay {*}[at_mean_arrival $test_clock] -add_delay -min -$ring_hold_tightening \
-      [get_ports {ring_in_valid ring_in_data*}]
+      [get_ports {ring_in_valid ring_in_data* scan_in[8]}]
   }
 }
 
