@@ -316,7 +316,18 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - The flow SDC bounds these inputs' hold in the test modes 30 ps tighter than sign-off, for
        repair only; their setup budgets are unchanged. The routed threshold swap ECO (row 30)
        repairs what is left.
-     - R12 (the full run from a clean checkout)
+     - R12, a full run from a clean checkout: the ring inputs meet in shift and capture at every
+       corner (+5.1 ps at FF in shift at worst)
+   * - 34
+     - In R12 ``scan_in[8]`` to ``reg_address[1]_reg/SI`` missed hold by 5.6 ps at SS in capture
+       and 2.6 ps at FF in shift, the one failing endpoint of the run. Chain 8 starts at the ring
+       node, on the same late test branch as the ring inputs, but the tighter bound of row 33
+       named the ring inputs only; the flow SDC also read the path about 10 ps better than
+       sign-off, whose budget reference register is chosen with three corners loaded.
+     - serious
+     - ``scan_in[8]`` takes the same 30 ps tighter bound in the flow SDC. Its data path cells are
+       RVT already, so the swap ECO can't slow it.
+     - Open: no layout stage has run with the fix (the next full run covers it)
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

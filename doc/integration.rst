@@ -12,7 +12,7 @@ from the built files of the run named with each.
 
 .. generated: outline
 
-The die of the routed block is 240.19 x 151.20 um (36,317 um2), with a core of 235.87 x 146.88 um and the origin at the lower left corner (run R11).
+The die of the routed block is 240.19 x 151.20 um (36,317 um2), with a core of 235.87 x 146.88 um and the origin at the lower left corner (run R12).
 
 .. end generated: outline
 
@@ -48,7 +48,7 @@ port, not to the registers.
 
 .. generated: insertion
 
-.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R11)
+.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R12)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -62,8 +62,8 @@ port, not to the registers.
      - 232 to 372 ps
    * - ``ring_clk``
      - 104 to 114 ps
-     - 74 to 82 ps
-     - 57 to 63 ps
+     - 74 to 81 ps
+     - 57 to 62 ps
    * - ``test_clk``
      - 58 to 61 ps
      - 42 to 44 ps
@@ -200,7 +200,7 @@ count and chains.
 
 .. generated: chains
 
-.. list-table:: Chains and shift groups (run R11)
+.. list-table:: Chains and shift groups (run R12)
    :header-rows: 1
    :widths: 12 20 20 24 24
 
@@ -240,7 +240,7 @@ has no pins.
 
 .. generated: pins
 
-.. list-table:: Pins by interface (run R11; positions in um from the lower left corner)
+.. list-table:: Pins by interface (run R12; positions in um from the lower left corner)
    :header-rows: 1
    :widths: 22 34 10 10 24
 
@@ -313,7 +313,7 @@ add. The limit is 2.4% at the workload's power and 3% at 1.25 times it.
 
 .. generated: drop
 
-.. list-table:: Static drop at SS, extracted, from the bump sites (run R11)
+.. list-table:: Static drop at SS, extracted, from the bump sites (run R12)
    :header-rows: 1
    :widths: 28 16 14 14 14 14
 
@@ -349,7 +349,7 @@ linear in the load currents.
 
 .. generated: power
 
-Power at SS, with the activity of each case (run R11):
+Power at SS, with the activity of each case (run R12):
 
 .. list-table::
    :header-rows: 1
@@ -360,11 +360,11 @@ Power at SS, with the activity of each case (run R11):
      - Total
      - Of it, macros
    * - Functional, full rate
-     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 178696 pins annotated
+     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 178738 pins annotated
      - 43.10 mW
      - 31.90 mW
    * - Functional, idle
-     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 178696 pins annotated
+     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 178738 pins annotated
      - 3.01 mW
      - 1.55 mW (leakage)
    * - Shift
@@ -400,7 +400,7 @@ express. The model gives them a setup against the clock pin that includes the in
 
 .. generated: model_check
 
-.. list-table:: Model check (run R11)
+.. list-table:: Model check (run R12)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -472,7 +472,7 @@ Weaknesses and open items
 
 .. generated: slack
 
-.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R11)
+.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R12)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -481,28 +481,28 @@ Weaknesses and open items
      - TT
      - FF
    * - func setup
-     - -183.3 ps (1 endpoint, ``ring_clk``)
-     - +74.8 ps
-     - +219.5 ps
+     - +9.0 ps
+     - +189.8 ps
+     - +261.5 ps
    * - func hold
+     - +15.7 ps
      - +7.0 ps
-     - +6.7 ps
-     - +2.7 ps
+     - +3.9 ps
    * - shift setup
-     - +986.4 ps
-     - +1,013.2 ps
-     - +1,028.0 ps
+     - +986.6 ps
+     - +1,013.4 ps
+     - +1,028.1 ps
    * - shift hold
-     - -7.9 ps (11 endpoints, ``shift_clk2``)
-     - -8.1 ps (14 endpoints, ``shift_clk2``)
-     - -5.4 ps (13 endpoints, ``shift_clk2``)
+     - +1.6 ps
+     - -0.1 ps (1 endpoint, ``shift_clk2``)
+     - -2.6 ps (1 endpoint, ``shift_clk2``)
    * - capture setup
-     - +986.4 ps
-     - +1,013.2 ps
-     - +1,028.0 ps
+     - +986.6 ps
+     - +1,013.4 ps
+     - +1,028.1 ps
    * - capture hold
-     - -15.1 ps (15 endpoints, ``capture_clk2``)
-     - -10.1 ps (15 endpoints, ``capture_clk2``)
-     - -3.4 ps (11 endpoints, ``capture_clk2``)
+     - -5.6 ps (1 endpoint, ``capture_clk2``)
+     - -2.2 ps (1 endpoint, ``capture_clk2``)
+     - -0.4 ps (1 endpoint, ``capture_clk2``)
 
 .. end generated: slack
