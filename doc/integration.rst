@@ -289,8 +289,8 @@ has no pins.
 
 Signals inside the block are routed on M1 to M7, and M8 and M9 carry the power mesh. The LEF
 abstract covers every layer that the block uses with an obstruction over the whole block, so no
-layer is left for chip signals over the block and the chip routes around it. The block has no placement blockage that the chip must keep, and the macros
-are inside the core.
+layer is left for chip signals over the block and the chip routes around it. The block has no
+placement blockage that the chip must keep, and the macros are inside the core.
 
 Power
 -----
@@ -459,8 +459,12 @@ running any stage of the flow. ``make reports`` writes the timing, power and dro
 Weaknesses and open items
 -------------------------
 
-* The block is not signed off. The worst slack of the last layout whose reports are built stands
-  in the table below, with every miss listed in the sign-off pending list.
+* The block is not signed off. Its last full sign-off run (R12) passed every check but slack, and
+  in slack every item but the hold of one scan input: ``scan_in[8]`` to the ring node's first
+  chain register misses by 5.6 ps at SS, 2.2 ps at TT and 0.4 ps at FF in shift and capture, as
+  the sign-off pending list gives with its cause. The table below is the project's own reports,
+  which choose the budget's reference register with one corner loaded and read this path up to
+  7 ps better than sign-off (shift at SS: +1.6 ps against -5.6 ps).
 * The timing models cover the functional mode only. Shift and capture are timed by the block's own
   constraints on the final netlist.
 * The models are nominal, so the chip must apply its own derates to the block's arcs.

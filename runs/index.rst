@@ -115,3 +115,13 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - router 0 violations
      - 56,600 instances, 53.3%; hold buffers 6.28% of cell area
+   * - :doc:`r12_clean_run_ring_hold_and_swap_eco`
+     - a6efae3 from a clean checkout, with 5f02bf5 for the ECO stages
+     - full sign-off: SIGNOFF OPEN (slack open on the pending rows alone; 27 checks and every
+       project check pass)
+     - +9.0 (func, SS)
+     - 0 (func); the test modes meet setup
+     - func +3.9 at FF at worst; shift and capture -5.6 at SS at one endpoint (``scan_in[8]``)
+     - 0
+     - drc passes; router 0 violations
+     - 56,621 instances, 53.3%; hold buffers 6.30% of cell area; cell area 7,088.2 um2

@@ -93,10 +93,51 @@ no routed wire.
    The routed block of run R12, signal wiring without the supply mesh (``flow/image_final.tcl``
    on the final database, scaled to 900 pixels).
 
-Reports of every mode
----------------------
+Sign-off
+--------
 
-From this run's ``make reports`` (worst slack per clock, extracted, one corner a session)::
+The sign-off command's own lines from this run's ``make signoff`` (log excerpt)::
+
+    signoff 1.6d: delano_amc (block, asap7)
+    PASS  lock, size, structure, design, placement, lvs, grid, crossings, equiv, electrical,
+          parasitics, corners, bench, power, coverage, routing, ir, macros, clocks, constrained,
+          exceptions, sdc, gatesim, drc, rtl, mutants, goals
+    OPEN  slack        48 of 54 items passed, 700 s
+            fail hold/shift/SS: -0.00556 ns (at least 0), scan_in[8] to reg_address[1]_reg/SI; 1 of 16822 endpoints miss
+            fail hold/shift/TT: -0.002197 ns ...; fail hold/shift/FF: -0.00043 ns ...
+            fail hold/capture/SS: -0.005561 ns ...; TT: -0.002198 ns ...; FF: -0.000431 ns ...
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN delano_amc (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passes but slack, and in slack every item passes but hold in shift and capture at one
+endpoint, ``scan_in[8]`` to ``reg_address[1]_reg/SI``: -5.6 ps at SS, -2.2 at TT and -0.4 at FF,
+the same in both modes. Both rows stand in ``signoff/pending`` with this figure and cause. The
+sign-off figures of the functional mode: setup +9.0 ps at SS (``u_req_stage.address0[10]_reg``
+to a clock gate enable), +189.8 at TT, +261.5 at FF; hold +15.7 ps at SS, +7.0 at TT, +3.9 at FF
+(``scan_in[15]`` to a scan input); worst clock slew 43.3 ps at TT (at most 60); port skew 23.6 ps
+at SS (at most 53.4); static drop 0.73% on VDD and 0.59% on VSS. The router's and the deck's DRC,
+LVS, gatesim on the synthesised and the final netlist (24 items) and the mutants pass.
+
+The project's checks, run beside it on the same layout (``build/checks.log``)::
+
+    PASS utilisation: 53.3% of the core for cells, taps and macros (target 53% within 1 points)
+    PASS slvt: 3641 of 51266 cells SLVT, 7.1% (at most 28%)
+    PASS hold_buffers: 6122 hold buffers (instances hold<n>), 446.3 of 7088.2 um2 of cell area, 6.30% (under 8%)
+    PASS chain_length: 16 chains of 480 to 498 flops (at most 700)
+    PASS chain_balance: longest 3.8% over the shortest (at most 5%)
+    PASS four_state: no control output unknown after reset (build/flow/6_final.v)
+    PASS scan_shift: 16 chains shifted, captured 2 frames and shifted again, every group one edge a frame (build/flow/6_final.odb)
+    PASS shift_ir: shift drop at most 0.16% of 0.63 V per rail (SS, extracted parasitics, build/flow/6_final.odb)
+    PASS idle_power: idle 1.480 mW is 13.1% of full load 11.300 mW (SS, extracted parasitics, build/flow/6_final.odb)
+
+``make signoff`` ended with status 0, since SIGNOFF OPEN exits 0 and every project check passed.
+
+Hand-off views and reports
+--------------------------
+
+The hand-off views were built from this run's final files, and the model check passed at each
+corner (310 figures compared, largest difference 0.00 ps against 3.0). From this run's
+``make reports`` (worst slack per clock, extracted, one corner a session)::
 
     FIGURE timing func ss core_clk setup wns_ps 9.0 failing 0 tns_ps 0.0
     FIGURE timing func ff core_clk hold wns_ps 3.9 failing 0 tns_ps 0.0
@@ -107,9 +148,13 @@ From this run's ``make reports`` (worst slack per clock, extracted, one corner a
     FIGURE timing capture ss capture_clk2 hold wns_ps -5.6 failing 1 tns_ps -5.6
     FIGURE timing capture tt capture_clk2 hold wns_ps -2.2 failing 1 tns_ps -2.2
 
-The functional mode meets at every corner, and ``scan_in[8]``'s functional setup, -154.8 ps in
-R10, is now +754.4 ps on ``ring_clk``. In shift and capture the ring inputs meet (+16.3 ps at SS
-in capture, +5.1 ps at FF in shift at worst). One endpoint misses::
+The project's reports time each mode in a session of its own at one corner, where the budget's
+reference register is chosen with that corner alone; sign-off loads the three corners and
+chooses the register nearest the mean at all of them. That is why the reports give shift at SS
++1.6 ps and sign-off -5.6 ps for the same path. The functional mode meets at every corner, and
+``scan_in[8]``'s functional setup, -154.8 ps in R10, is now +754.4 ps on ``ring_clk``. In shift
+and capture the ring inputs meet (+16.3 ps at SS in capture, +5.1 ps at FF in shift at worst in
+the reports). One endpoint misses::
 
     Startpoint: scan_in[8] (input port clocked by capture_clk2)
     Endpoint: reg_address[1]_reg (rising edge-triggered flip-flop clocked by capture_clk2)
@@ -131,3 +176,43 @@ group 2's mean, is chosen with one corner loaded in the flow and with three in s
 ring test branch would help it but take the same amount from the ring node's paths into group 1
 in capture (``u_regs.u_request_sync.stage1_reg`` at +12.8 ps at FF under the flow SDC), so the
 fix is the same tighter bound on ``scan_in[8]`` (commit d2ad58c, not yet run).
+
+Power and drop at SS (``make reports``): functional full rate 43.1 mW (31.9 mW of it in the
+macros), idle 3.01 mW, shift 6.01 mW, capture 6.48 mW; static drop 0.83% (VDD) and 0.67% (VSS)
+at the workload's power, 1.04% and 0.84% at 1.25 times it; shift 0.16% and capture 0.16% per
+rail. The integration notes' tables are written from this run's files by
+``scripts/integration_tables.py``.
+
+Figures before and after
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11 (sign-off timing, SDC of 63552b5)
+     - R12 (full sign-off)
+   * - Functional setup at SS
+     - +8.2 ps
+     - +9.0 ps
+   * - Functional hold, worst corner
+     - +2.7 ps at FF
+     - +3.9 ps at FF
+   * - Shift and capture hold at SS
+     - -15.1 ps, 15 endpoints (ring inputs)
+     - -5.6 ps, one endpoint (``scan_in[8]``)
+   * - Shift and capture hold at FF
+     - -3.4 ps, 11 endpoints
+     - -0.4 ps, one endpoint
+   * - Instances routed, utilisation
+     - 56,600, 53.3%
+     - 56,621, 53.3%
+   * - Hold buffers
+     - 6.28% of cell area
+     - 6.30%
+   * - Idle power
+     - 13.1%
+     - 13.1%
+   * - Verdict
+     - not recorded (the full run did not finish)
+     - SIGNOFF OPEN: slack open on the pending rows alone, 27 checks passed
