@@ -3,12 +3,13 @@ R12 Full run from a clean checkout: ring-port hold bound and the threshold swap 
 
 A clean clone of commit a6efae3, with nothing seeded, and ``make signoff NUM_CORES=8
 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in it: synthesis to GDS, the hand-off views, the reports,
-the project's checks and the full sign-off run. During global routing the clone was
-fast-forwarded to commit 5f02bf5, whose one change to a build input is ``flow/eco.tcl`` (the
-threshold swap ECO); the ECO stages ran with it, and every earlier stage's content stamp is the
-same at both commits. Before the sign-off command started, the clone was fast-forwarded again to
-commit 3f3f611 (documents and ``signoff/pending`` only). Commit d2ad58c, after this run, adds
-``scan_in[8]`` to the flow SDC's ring bound; no layout stage has run with it.
+the project's checks and the full sign-off run. While the repair stages after the tree ran,
+the clone was fast-forwarded to commit 5f02bf5, whose one change to a build input is
+``flow/eco.tcl`` (the threshold swap ECO); the ECO stages ran with it, and every earlier stage's
+content stamp is the same at both commits. Before the sign-off command started, the clone was
+fast-forwarded twice more, last to commit 3f3f611 (documents, a script that reads built files, and
+``signoff/pending``). Commit d2ad58c, after this run, adds ``scan_in[8]`` to the flow SDC's ring
+bound; run R13 takes it to global route.
 
 What changed since R11
 ----------------------
