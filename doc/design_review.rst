@@ -327,7 +327,8 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - serious
      - ``scan_in[8]`` takes the same 30 ps tighter bound in the flow SDC. Its data path cells are
        RVT already, so the swap ECO can't slow it.
-     - Open: no layout stage has run with the fix (the next full run covers it)
+     - R13 to global route: one more hold buffer on the path, +62.4 ps as sign-off bounds it
+       (R12: +32.6 ps there, -5.6 ps routed); routed sign-off open
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -125,3 +125,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - drc passes; router 0 violations
      - 56,621 instances, 53.3%; hold buffers 6.30% of cell area; cell area 7,088.2 um2
+   * - :doc:`r13_scan_in8_bound_to_global_route`
+     - 560a529 (the flow SDC of d2ad58c); synthesis seeded from R12
+     - global route
+     - +15.5
+     - 0
+     - +15.1 (flow SDC); ``scan_in[8]`` in capture +32.4 under the 30 ps tighter bound
+     - 0
+     - not routed
+     - 56,622 instances, 53.3%

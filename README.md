@@ -24,7 +24,9 @@ layout, and what stays open is hold in shift and capture at one endpoint, `scan_
 ring node's first chain register, by 5.6 ps at SS, 2.2 ps at TT and 0.4 ps at FF, the two rows
 of `signoff/pending`. The figures below come from R12's records (commit 6a27e86 and later).
 Commit d2ad58c, after R12, gives `scan_in[8]` the flow's tighter repair bound that closed the
-ring inputs; no layout stage has run with it.
+ring inputs; [run R13](runs/r13_scan_in8_bound_to_global_route.rst) took it to global route,
+where the path has +62.4 ps as sign-off bounds it (R12: +32.6 ps there, -5.6 ps routed). Detailed
+routing and sign-off have not run with it.
 
 **RTL freeze** was declared at commit 562c943. The one change since is the flush buffer depth, set
 from the placed instance count, as the plan's section on the depth explains.
@@ -60,8 +62,8 @@ every mode, and the integration notes' figures, written from R12's files; the tw
 Open (with its figure and cause in `signoff/pending`): hold in shift and capture at `scan_in[8]`,
 whose first register is the ring node's, on the ring's test clock branch, which arrives later
 than group 2's register nearest the mean from which the port's budget counts. Its two buffers are
-RVT, so the routed threshold swap can't slow the path; the fix is in commit d2ad58c and needs a
-full run. Release 1.0 needs SIGNOFF PASS and has not been made. The routed ECO's buffering repair
+RVT, so the routed threshold swap can't slow the path; the fix is in commit d2ad58c, seen at
+global route in R13, and needs a full run. Release 1.0 needs SIGNOFF PASS and has not been made. The routed ECO's buffering repair
 does not work with this router (its incremental detailed route rerouted the whole block over its
 wires and crashed in R10), so `ECO_REPAIR` defaults to 0, which repairs the routed database by
 threshold swaps alone: the kit's R, L and SL cells share outline and pins, so no wire changes.
