@@ -164,7 +164,7 @@ and ``tb/models/fakeram_256x128.v``, and compile ``tb/models/amc_sram_pkg.sv`` b
 stock fakeram simulation models OR each write into the old word and drive X on ``rd_out`` while
 ``ce_in`` is low. The block writes whole words to allocate, invalidate and initialise lines, and the
 memory BIST reads back what it wrote, so with the stock models lines stay valid after invalidation,
-the tag initialisation cannot clear X and March C- fails at its first read. Our models write the
+the tag initialisation cannot clear X and March C- fails at its first read. The project's models write the
 whole word, register the read data on the edge of the read and keep ``rd_out`` while ``ce_in`` is
 low. The package and the models use SystemVerilog, so the simulator must read these files as
 SystemVerilog.

@@ -2,7 +2,7 @@ Protocol models
 ===============
 
 The order of flushes, the fence and the bank pipeline's forward and credits are the protocol that
-Delano-AMC exists to keep, so we checked them with two Murphi models before the bank RTL was
+Delano-AMC exists to keep, so they were checked with two Murphi models before the bank RTL was
 final. The message model (``model/murphi/amc_messages.m``) follows requests, fence markers, flushes,
 fence control and the BIST entry as messages between units, in any order that the units allow. The
 pipeline model (``model/murphi/amc_pipeline.m``) follows one bank cycle by cycle with its queue, the
@@ -27,7 +27,7 @@ a queue write into a full queue, a push into a full flush buffer, a marker while
 sweep into a busy bank.
 
 Values are kept modulo 3. Class 0 requests add 1 and class 1 requests take the unsigned minimum with
-1, so the result on an address depends on the order of its requests. We check:
+1, so the result on an address depends on the order of its requests. The model checks:
 
 * data and order: for every address, the host's value with every held flush, line and request
   applied in order equals every accepted request applied in acceptance order, in every state,
@@ -294,7 +294,7 @@ acceptance order.
 #. Sweep starvation (``amc_pipeline-turn``). Send requests to 0x000 alternating add 1 class 0 and
    xor 1 class 1, one a cycle, with ``flush_ready`` high every second cycle. After 20 cycles fence
    class 1 and keep the stream and the host pattern going. ``fence_done`` must pulse while the
-   stream goes on. We estimate the sweep at four cycles a set, about 1,030 cycles, and the run
+   stream goes on. The sweep is estimated at four cycles a set, about 1,030 cycles, and the run
    fails at 2,048.
 #. Victims in a full set (``amc_messages-forward``). Add 1 class 0 to 0x000 and to 0x500, then in
    three consecutive cycles add 1 class 0 to 0xA00, 0xF00 and 0x000. Each is a miss whose victim is

@@ -208,7 +208,7 @@ adds 4 x 117 = 468 flops and about 29 flops to each of the 16 chains. The sustai
 at every depth in that range.
 
 The first synthesis (run R01) gave 42,537 cells at depth 4, 44,501 at depth 6 and 48,643 at depth
-8, and we first kept the planned six. The full pass at depth 6 then placed 50,743 instances (run
+8, and the planned six was kept at first. The full pass at depth 6 then placed 50,743 instances (run
 R02) and routed 58,302 before fill (run R06), well above the forecast of 1,000 to 2,000 cells of
 growth. So the depth was set to 4 after the RTL freeze, as a reasoned change: at depth 4 the design
 synthesises to 42,891 cells and places 48,411 instances (cells, taps and end caps, and the 12
@@ -296,10 +296,10 @@ stays high for two cycles, which gives four 100 MHz clocks a quarter period apar
 group takes the phase-0 pulse.
 
 Changing the pattern at a frame boundary is not enough. Groups 2 and 3 are still high there, so
-capture would give them no rising edge, and the return to shift would add an edge in group 3. We
-therefore let the pulses already started end, hold all four clocks low for one quiet frame, switch
-the internal scan enable of every scan flop and clock gate from the sequencer inside that frame, and
-start each new pulse only at its own rising edge. ``scan_en`` reaches the flops and gates only
+capture would give them no rising edge, and the return to shift would add an edge in group 3. The
+sequencer therefore lets the pulses already started end, holds all four clocks low for one quiet
+frame, switches the internal scan enable of every scan flop and clock gate inside that frame, and
+starts each new pulse only at its own rising edge. ``scan_en`` reaches the flops and gates only
 through the sequencer's synchroniser, so none of them sees it change outside the quiet frame. The
 output ``test_frame`` is high in the first ``test_clk`` cycle of each frame, so the tester can find
 the phase of every group clock. The edges, the set-up of ``scan_en`` and the scan port timing are
@@ -351,13 +351,13 @@ Outline
 ~~~~~~~
 
 The twelve macros take 4 x 16.72 x 84 + 8 x 16.72 x 42 = 5,618 + 5,618 = 11,236 um\ :sup:`2`. Scan
-insertion, the clock tree and repair add 15 to 30% to the synthesised cell area, so we size the
-outline from the scan netlist's area S plus 10%, at 53% utilisation counted with the macros and an
+insertion, the clock tree and repair add 15 to 30% to the synthesised cell area, so the
+outline is sized from the scan netlist's area S plus 10%, at 53% utilisation counted with the macros and an
 aspect of 1.6:1. The core area is then (11,236 + 1.1 S) / 0.53, with sides of the square roots of
 1.6 and 1 / 1.6 times that area. The first estimate, before any synthesis, was a core of 250 x 156 um
 (39,000 um\ :sup:`2`) for 9,434 um\ :sup:`2` of cells. The first placement of the full design
-(run R01) held only 6,710 um\ :sup:`2` of cells and taps and reached 46% there. We therefore size
-the core from that measured area plus 8% for the clock tree and hold buffers, 7,250 um\ :sup:`2`,
+(run R01) held only 6,710 um\ :sup:`2` of cells and taps and reached 46% there. The core is therefore sized
+from that measured area plus 8% for the clock tree and hold buffers, 7,250 um\ :sup:`2`,
 which gives (11,236 + 7,250) / 0.53 = 34,880 um\ :sup:`2`, a core of 236.3 x 146.9 um (run R02,
 52.1% after placement).
 
