@@ -328,7 +328,9 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - ``scan_in[8]`` takes the same 30 ps tighter bound in the flow SDC. Its data path cells are
        RVT already, so the swap ECO can't slow it.
      - R13 to global route: one more hold buffer on the path, +62.4 ps as sign-off bounds it
-       (R12: +32.6 ps there, -5.6 ps routed); routed sign-off open
+       (R12: +32.6 ps there, -5.6 ps routed). R14, from a clean checkout: sign-off meets hold in
+       shift and capture at every corner (+15.7 ps at SS, +4.9 at FF, neither at ``scan_in[8]``,
+       which the reports give +9.1 ps in shift at FF), SIGNOFF PASS
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

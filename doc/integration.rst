@@ -12,7 +12,7 @@ from the built files of the run named with each.
 
 .. generated: outline
 
-The die of the routed block is 240.19 x 151.20 um (36,317 um2), with a core of 235.87 x 146.88 um and the origin at the lower left corner (run R12).
+The die of the routed block is 240.19 x 151.20 um (36,317 um2), with a core of 235.87 x 146.88 um and the origin at the lower left corner (run R14).
 
 .. end generated: outline
 
@@ -48,7 +48,7 @@ port, not to the registers.
 
 .. generated: insertion
 
-.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R12)
+.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R14)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -58,8 +58,8 @@ port, not to the registers.
      - FF
    * - ``core_clk``
      - 418 to 685 ps
-     - 301 to 486 ps
-     - 232 to 372 ps
+     - 302 to 486 ps
+     - 233 to 372 ps
    * - ``ring_clk``
      - 104 to 114 ps
      - 74 to 81 ps
@@ -200,7 +200,7 @@ count and chains.
 
 .. generated: chains
 
-.. list-table:: Chains and shift groups (run R12)
+.. list-table:: Chains and shift groups (run R14)
    :header-rows: 1
    :widths: 12 20 20 24 24
 
@@ -240,7 +240,7 @@ has no pins.
 
 .. generated: pins
 
-.. list-table:: Pins by interface (run R12; positions in um from the lower left corner)
+.. list-table:: Pins by interface (run R14; positions in um from the lower left corner)
    :header-rows: 1
    :widths: 22 34 10 10 24
 
@@ -313,7 +313,7 @@ add. The limit is 2.4% at the workload's power and 3% at 1.25 times it.
 
 .. generated: drop
 
-.. list-table:: Static drop at SS, extracted, from the bump sites (run R12)
+.. list-table:: Static drop at SS, extracted, from the bump sites (run R14)
    :header-rows: 1
    :widths: 28 16 14 14 14 14
 
@@ -349,7 +349,7 @@ linear in the load currents.
 
 .. generated: power
 
-Power at SS, with the activity of each case (run R12):
+Power at SS, with the activity of each case (run R14):
 
 .. list-table::
    :header-rows: 1
@@ -360,11 +360,11 @@ Power at SS, with the activity of each case (run R12):
      - Total
      - Of it, macros
    * - Functional, full rate
-     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 178738 pins annotated
+     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 178740 pins annotated
      - 43.10 mW
      - 31.90 mW
    * - Functional, idle
-     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 178738 pins annotated
+     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 178740 pins annotated
      - 3.01 mW
      - 1.55 mW (leakage)
    * - Shift
@@ -400,7 +400,7 @@ express. The model gives them a setup against the clock pin that includes the in
 
 .. generated: model_check
 
-.. list-table:: Model check (run R12)
+.. list-table:: Model check (run R14)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -459,12 +459,13 @@ running any stage of the flow. ``make reports`` writes the timing, power and dro
 Weaknesses and open items
 -------------------------
 
-* The block is not signed off. Its last full sign-off run (R12) passed every check but slack, and
-  in slack every item but the hold of one scan input: ``scan_in[8]`` to the ring node's first
-  chain register misses by 5.6 ps at SS, 2.2 ps at TT and 0.4 ps at FF in shift and capture, as
-  the sign-off pending list gives with its cause. The table below is the project's own reports,
-  which choose the budget's reference register with one corner loaded and read this path up to
-  7 ps better than sign-off (shift at SS: +1.6 ps against -5.6 ps).
+* The block is signed off: the full sign-off run of R14, from a clean checkout, gives SIGNOFF
+  PASS in the functional, shift and capture modes at SS, TT and FF, with nothing pending. The
+  table below is the project's own reports, which choose a port budget's reference register
+  with one corner loaded, while sign-off chooses it with three, so their hold figures at ports
+  differ by up to about 10 ps (shift at SS: +23.0 ps here, +15.7 ps in sign-off, both at a ring
+  input). The least hold margin is small: +1.9 ps at FF in the functional mode (``scan_in[15]``
+  to a scan input, in sign-off and in these reports alike).
 * The timing models cover the functional mode only. Shift and capture are timed by the block's own
   constraints on the final netlist.
 * The models are nominal, so the chip must apply its own derates to the block's arcs.
@@ -476,7 +477,7 @@ Weaknesses and open items
 
 .. generated: slack
 
-.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R12)
+.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R14)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -485,28 +486,28 @@ Weaknesses and open items
      - TT
      - FF
    * - func setup
-     - +9.0 ps
-     - +189.8 ps
-     - +261.5 ps
+     - +5.9 ps
+     - +193.0 ps
+     - +260.5 ps
    * - func hold
-     - +15.7 ps
-     - +7.0 ps
-     - +3.9 ps
+     - +16.7 ps
+     - +9.3 ps
+     - +1.9 ps
    * - shift setup
      - +986.6 ps
      - +1,013.4 ps
      - +1,028.1 ps
    * - shift hold
-     - +1.6 ps
-     - -0.1 ps (1 endpoint, ``shift_clk2``)
-     - -2.6 ps (1 endpoint, ``shift_clk2``)
+     - +23.0 ps
+     - +9.3 ps
+     - +4.6 ps
    * - capture setup
      - +986.6 ps
      - +1,013.4 ps
      - +1,028.1 ps
    * - capture hold
-     - -5.6 ps (1 endpoint, ``capture_clk2``)
-     - -2.2 ps (1 endpoint, ``capture_clk2``)
-     - -0.4 ps (1 endpoint, ``capture_clk2``)
+     - +15.7 ps
+     - +7.3 ps
+     - +4.9 ps
 
 .. end generated: slack

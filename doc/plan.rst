@@ -216,8 +216,8 @@ macros) at detailed placement (run R09), 411 from the target against 2,743 at de
 sustained rate holds at every depth: the sign-off workload run gives 998.8 requests and 998.5
 flushes per 1,000 cycles at depth 4 (run R09), and 999.5 and 999.2 at depth 6 (run R06). Routed
 at depth 4, the block holds 54,463 instances (run R10, 49,108 cells besides the taps), 56,600
-with the wider hold margins of run R11, and 56,621 in run R12 (48,411 again at detailed
-placement).
+with the wider hold margins of run R11, 56,621 in run R12 and 56,622 in run R14, the signed-off layout (48,411 again at
+detailed placement).
 
 Clocking
 --------

@@ -134,3 +134,13 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - not routed
      - 56,622 instances, 53.3%
+   * - :doc:`r14_clean_run_signoff_pass`
+     - 72234f5 from a clean checkout (build inputs of d2ad58c)
+     - full sign-off: SIGNOFF PASS (28 checks, nothing pending; every project check passes);
+       release run on the same build
+     - +5.9 (func, SS)
+     - 0 in every mode
+     - +1.9 at FF (func) at worst; shift and capture +15.7 at SS, +4.9 at FF
+     - 0
+     - drc passes; router 0 violations
+     - 56,622 instances, 53.3%; hold buffers 6.30% of cell area; cell area 7,088.3 um2

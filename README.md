@@ -7,7 +7,7 @@ to the host bridge as host atomics. It accepts one request and issues one flush 
 937.5 MHz in ASAP7, as one flat block of about 48,000 placed instances and twelve fakeram macros, with
 full scan on four staggered shift clocks, clock gating and memory BIST.
 
-![Routed block, signal wiring without the supply mesh, run R12](runs/img/r12_routed.png)
+![Routed block, signal wiring without the supply mesh, run R14](runs/img/r14_routed.png)
 
 The specification is in [doc/](doc/index.rst): the [plan](doc/plan.rst), the
 [interface](doc/interface.rst), the [protocol models](doc/models.rst), the
@@ -16,67 +16,84 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is not signed off. The last full pass is [run R12](runs/r12_clean_run_ring_hold_and_swap_eco.rst):
-`make signoff` from a clean checkout of commit a6efae3, with the routed ECO script of commit
-5f02bf5 taken in before its ECO stages ran, and the pending list of commit 3f3f611 (nothing
-seeded). Its verdict is **SIGNOFF OPEN**: 27 checks pass, every project check passes on the same
-layout, and what stays open is hold in shift and capture at one endpoint, `scan_in[8]` to the
-ring node's first chain register, by 5.6 ps at SS, 2.2 ps at TT and 0.4 ps at FF, the two rows
-of `signoff/pending`. The figures below come from R12's records (commit 6a27e86 and later).
-Commit d2ad58c, after R12, gives `scan_in[8]` the flow's tighter repair bound that closed the
-ring inputs; [run R13](runs/r13_scan_in8_bound_to_global_route.rst) took it to global route,
-where the path has +62.4 ps as sign-off bounds it (R12: +32.6 ps there, -5.6 ps routed). Detailed
-routing and sign-off have not run with it.
+**The block is signed off.** [Run R14](runs/r14_clean_run_signoff_pass.rst) is `make signoff`
+from a clean checkout of commit 72234f5, with nothing seeded: its verdict is **SIGNOFF PASS**
+(28 checks passed, nothing pending) in the functional, shift and capture modes at SS, TT and FF,
+and every project check passes on the same layout. The release run on the same build,
+`signoff run signoff/delano_amc.toml --release`, was started after it (its verdict is recorded below once it has ended). Every figure
+below comes from R14 (recorded at commit 4cc6c04 and later); the build inputs are those of commit
+d2ad58c, and the commits after it change documents, records and the pending list only.
 
 **RTL freeze** was declared at commit 562c943. The one change since is the flush buffer depth, set
 from the placed instance count, as the plan's section on the depth explains.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1,067 ps at SS, 32 ps setup uncertainty, 5% OCV | met: +9.0 ps at SS, +189.8 ps at TT, +261.5 ps at FF | R12 sign-off |
-| Hold | all modes and corners | func met: +15.7 ps at SS, +7.0 at TT, +3.9 at FF; shift and capture met but for `scan_in[8]` to `reg_address[1]_reg/SI`: -5.6 ps at SS, -2.2 at TT, -0.4 at FF (R11: -15.1 ps at SS at 15 ring endpoints) | R12 sign-off |
-| Sustained rate | 990 requests and 990 flushes per 1,000 cycles | 998.8 and 998.5 at depth 4 | R12 sign-off bench |
-| Size | about 48,000 placed instances | 48,411 at detailed placement (42,879 cells synthesised); 56,621 routed | R12 |
-| Outline | near 1.6:1 at 53% | core 235.87 x 146.88 um, die 240.19 x 151.20 um (36,317 um2, limit 37,420); 53.3% routed | R12 layout check |
-| SLVT share | at most 28% of cells | 7.1% (3,641 of 51,266) | R12 layout check |
-| Static IR drop | 2.4% at the workload's power (3% at 1.25 times) | sign-off `ir` passes: 0.73% on VDD, 0.59% on VSS | R12 sign-off |
-| Scan chains | at most 700 flops, within 5% | 16 chains of 480 to 498 flops (3.8%), one lockup latch; scan shift with capture and back passes | R12 project checks |
-| SRAM clock lead | at least 45 ps at FF | 53.9 to 78.2 ps at FF after the tree; sign-off `macros` passes | R12 |
-| Hold buffers | under 8% of cell area | 6.30% (446.3 of 7,088.2 um2) | R12 layout check |
-| Idle power | at most 15% of full load | 13.1% (1.480 of 11.300 mW, SS, extracted) | R12 project checks |
-| Shift IR drop | 2.4% at its own power | 0.16% per rail (SS, extracted) | R12 project checks |
-| Clock tree | slew under 60 ps at TT, port skew within the budget | sign-off `clocks` passes: worst clock slew 43.3 ps, port skew 23.6 ps against 53.4 | R12 sign-off |
-| Functional, shift and capture modes | closed at every corner | functional mode closed at SS, TT and FF; shift and capture closed but for the one hold endpoint above | R12 sign-off |
+| Core clock | 1,067 ps at SS, 32 ps setup uncertainty, 5% OCV | met: +5.9 ps at SS, +193.0 ps at TT, +260.5 ps at FF | R14 sign-off |
+| Hold | all modes and corners | met: func +16.7 ps at SS, +9.3 at TT, +1.9 at FF; shift and capture +15.7 ps at SS, +7.3 at TT, +4.9 at FF (R12: -5.6 ps at SS at `scan_in[8]`) | R14 sign-off |
+| Sustained rate | 990 requests and 990 flushes per 1,000 cycles | 998.8 and 998.5 at depth 4 | R14 sign-off bench |
+| Size | about 48,000 placed instances | 48,411 at detailed placement (42,879 cells synthesised); 56,622 routed | R14 |
+| Outline | near 1.6:1 at 53% | core 235.87 x 146.88 um, die 240.19 x 151.20 um (36,317 um2, limit 37,420); 53.3% routed | R14 layout check |
+| SLVT share | at most 28% of cells | 7.1% (3,641 of 51,267) | R14 layout check |
+| Static IR drop | 2.4% at the workload's power (3% at 1.25 times) | sign-off `ir` passes: 0.73% on VDD, 0.59% on VSS; reports 0.83% / 0.67%, and 1.04% / 0.84% at 1.25 times | R14 sign-off and reports |
+| Scan chains | at most 700 flops, within 5% | 16 chains of 480 to 498 flops (3.8%), one lockup latch; scan shift with capture and back passes | R14 project checks |
+| SRAM clock lead | at least 45 ps at FF | 53.9 to 78.2 ps at FF after the tree; sign-off `macros` passes | R14 |
+| Hold buffers | under 8% of cell area | 6.30% (446.4 of 7,088.3 um2) | R14 layout check |
+| Idle power | at most 15% of full load | 13.1% (1.480 of 11.300 mW, SS, extracted) | R14 project checks |
+| Shift IR drop | 2.4% at its own power | 0.16% per rail (SS, extracted) | R14 project checks |
+| Clock tree | slew under 60 ps at TT, port skew within the budget | sign-off `clocks` passes: worst clock slew 43.6 ps, port skew 24.8 ps against 53.4 | R14 sign-off |
+| Functional, shift and capture modes | closed at every corner | closed at SS, TT and FF | R14 sign-off |
+| Hand-off models | agree with the block within a few ps | 310 figures a corner, largest difference 0.00 ps at SS, TT and FF (tolerance 3.0) | R14 model check |
 
-Closed, in R12 from a clean checkout: synthesis to GDS by `make`; the sign-off checks lock, size,
-structure, design, placement, lvs, grid, crossings, equiv, electrical, parasitics, corners,
-bench, power, coverage, routing, ir, macros, clocks, constrained, exceptions, sdc, gatesim
-(synthesised and final netlists), drc, rtl, mutants and goals, and in slack every functional
-item and every setup item; the project's checks on the same layout (utilisation, SLVT share,
-hold buffer share, chain lengths and balance, four-state after reset, scan shift through every
-chain with capture and back, shift IR drop, idle power); the hand-off views with the timing
-models within 3 ps of the block at SS, TT and FF (largest difference 0.00 ps), the reports of
-every mode, and the integration notes' figures, written from R12's files; the two protocol models
-(`make model`).
+Closed, in R14 from a clean checkout: synthesis to GDS by `make`; every sign-off check (lock,
+size, structure, crossings, design, equiv, placement, lvs, grid, power, coverage, parasitics,
+electrical, slack, corners, ir, macros, bench, constrained, clocks, exceptions, sdc, routing,
+gatesim on the synthesised and final netlists, drc, rtl, mutants, goals; not applicable: frozen,
+antenna, rebuilt, levels, faults, record); the project's checks on the same layout (utilisation,
+SLVT share, hold buffer share, chain lengths, balance and cover, four-state after reset, scan
+shift through every chain with capture and back, shift IR drop, idle power); the hand-off views
+and their model check at SS, TT and FF; the reports of every mode; the integration notes'
+figures, written from R14's files; the two protocol models (`make model`).
 
-Open (with its figure and cause in `signoff/pending`): hold in shift and capture at `scan_in[8]`,
-whose first register is the ring node's, on the ring's test clock branch, which arrives later
-than group 2's register nearest the mean from which the port's budget counts. Its two buffers are
-RVT, so the routed threshold swap can't slow the path; the fix is in commit d2ad58c, seen at
-global route in R13, and needs a full run. Release 1.0 needs SIGNOFF PASS and has not been made. The routed ECO's buffering repair
-does not work with this router (its incremental detailed route rerouted the whole block over its
-wires and crashed in R10), so `ECO_REPAIR` defaults to 0, which repairs the routed database by
-threshold swaps alone: the kit's R, L and SL cells share outline and pins, so no wire changes.
-Listed weaknesses: mutants that no port can show survive in the SRAM wrappers' test-mode bypass,
-in an operand register that is read at a fixed offset after it is written, and in the replacement
-bit that a sweep writes; the credit directed test runs only at the design's own flush buffer depth;
-the protocol models are cut well below the design's sizes, as [doc/models.rst](doc/models.rst)
-lists; the bench infers the group clocks in test mode from port changes, and a capture frame may
-show no group 2 change at all; the Liberty models cover the functional mode and are written
-without on-chip variation, which the next level applies; clock insertion is still about 690 ps at
-SS, of which about 410 ps lie between the clock pin and a bank's root gate; the flow and the
-project's reports choose a port budget's reference register with one corner loaded and sign-off
-with three, so their hold figures at ports differ by up to about 10 ps (R12).
+Open: nothing in sign-off. The routed ECO's buffering repair does not work with this router (its
+incremental detailed route rerouted the whole block over its wires and crashed in R10), so
+`ECO_REPAIR` defaults to 0, which repairs the routed database by threshold swaps alone: the kit's
+R, L and SL cells share outline and pins, so no wire changes. Listed weaknesses: the least hold
+margin is small, +1.9 ps at FF in the functional mode (`scan_in[15]` to a scan input); mutants
+that no port can show survive in the SRAM wrappers' test-mode bypass, in an operand register that
+is read at a fixed offset after it is written, and in the replacement bit that a sweep writes;
+the credit directed test runs only at the design's own flush buffer depth; the protocol models are
+cut well below the design's sizes, as [doc/models.rst](doc/models.rst) lists; the bench infers the
+group clocks in test mode from port changes, and a capture frame may show no group 2 change at
+all; the Liberty models cover the functional mode and are written without on-chip variation,
+which the next level applies; clock insertion is still about 690 ps at SS, of which about 410 ps
+lie between the clock pin and a bank's root gate; the flow and the project's reports choose a
+port budget's reference register with one corner loaded and sign-off with three, so their hold
+figures at ports differ by up to about 10 ps (R14: +23.0 against +15.7 ps in shift at SS); the
+fakeram macros have a typical view only and are empty cells in the GDS.
+
+## Release 1.0
+
+Release 1.0 is the layout that run R14 built from a clean checkout of commit 72234f5 (build
+inputs of commit d2ad58c). Its full sign-off run gives SIGNOFF PASS, and the release run on the
+same build ends with:
+
+    (the release run had not ended at this commit)
+
+The release holds, all built by `make signoff` (or `make handoff` and `make reports` from the
+final layout), none committed:
+
+- Views in `build/handoff/`: GDS, LEF abstract, the final netlist (which is also the scan
+  netlist), the chain and shift group files, SPEF, the SDC of each mode (func, shift, capture),
+  and Liberty timing models at SS, TT and FF with their model check logs.
+- Reports in `build/reports/`: timing of every mode at SS, TT and FF, power at SS (full rate,
+  idle, shift, capture) and static drop per rail; excerpts are in the R14 record.
+- Documents: the [integration notes](doc/integration.rst) (outline, pins, supply and bumps,
+  clocks and resets, ring protocol, test controller protocol, models and their check, weaknesses),
+  the [interface](doc/interface.rst), the [plan](doc/plan.rst), the
+  [design review](doc/design_review.rst) with its covering runs, and the [run records](runs/index.rst).
+
+What stays open in the release is the list of weaknesses above; none is a sign-off item.
 
 ## Build and test
 
