@@ -9,7 +9,8 @@ the clone was fast-forwarded to commit 5f02bf5, whose one change to a build inpu
 content stamp is the same at both commits. Before the sign-off command started, the clone was
 fast-forwarded twice more, last to commit 3f3f611 (documents, a script that reads built files, and
 ``signoff/pending``). Commit d2ad58c, after this run, adds ``scan_in[8]`` to the flow SDC's ring
-bound; run R13 takes it to global route.
+bound; run R13 takes it to global route, and run R14 runs it from a clean checkout to
+SIGNOFF PASS.
 
 What changed since R11
 ----------------------

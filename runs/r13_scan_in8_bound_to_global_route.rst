@@ -26,4 +26,5 @@ flow SDC at SS (an OpenROAD session outside the flow), ``scan_in[8]`` to
 So the path now has +62.4 ps as sign-off bounds it, against +32.6 ps in R12, whose routed
 sign-off then read -5.6 ps at SS: the same 38 ps swing would leave about +24 ps. The functional
 bound of this path (``ring_clk``) went from +52.8 to +82.6 ps; its setup budget of 427 ps against
-the 10 ns ring period is not near. Detailed routing and sign-off have not run on this database.
+the 10 ns ring period is not near. Detailed routing and sign-off have not run on this database; run R14 ran the same inputs from
+a clean checkout to sign-off (SIGNOFF PASS).
