@@ -121,8 +121,20 @@ The project's checks, run beside it on the same layout (``build/checks.log``)::
 Release run
 -----------
 
-The release run ``signoff run signoff/delano_amc.toml --release -j 6 --out build/signoff/release`` was
-started on this build at commit 4cc6c04; it had not ended at this commit.
+``signoff run signoff/delano_amc.toml --release -j 6 --out build/signoff/release`` on this
+run's build, with the clone at commit 4cc6c04 (``runs/signoff.csv`` from this run, nothing
+pending), took 25 minutes (1,521 s). The command's own lines (log excerpt)::
+
+    signoff 1.6d: delano_amc (block, asap7)
+    PASS  lock, size, structure, design, equiv, crossings, lvs, placement, grid, parasitics,
+          electrical, slack, corners, coverage, bench, power, ir, macros, routing, clocks,
+          constrained, exceptions, sdc, gatesim, drc, rtl, mutants, goals
+    PASS  slack        54 of 54 items passed, 455 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS delano_amc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` has verdict PASS and release true. The record check compares the run's
+main figures with ``runs/signoff.csv`` as this run wrote it, and passes.
 
 Hand-off views and reports
 --------------------------

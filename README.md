@@ -20,7 +20,7 @@ recorded in [runs/](runs/index.rst).
 from a clean checkout of commit 72234f5, with nothing seeded: its verdict is **SIGNOFF PASS**
 (28 checks passed, nothing pending) in the functional, shift and capture modes at SS, TT and FF,
 and every project check passes on the same layout. The release run on the same build,
-`signoff run signoff/delano_amc.toml --release`, was started after it (its verdict is recorded below once it has ended). Every figure
+`signoff run signoff/delano_amc.toml --release`, ends with **SIGNOFF PASS** (29 checks, the record check included). Every figure
 below comes from R14 (recorded at commit 4cc6c04 and later); the build inputs are those of commit
 d2ad58c, and the commits after it change documents, records and the pending list only.
 
@@ -76,9 +76,10 @@ fakeram macros have a typical view only and are empty cells in the GDS.
 
 Release 1.0 is the layout that run R14 built from a clean checkout of commit 72234f5 (build
 inputs of commit d2ad58c). Its full sign-off run gives SIGNOFF PASS, and the release run on the
-same build ends with:
+same build, with the checkout at commit 4cc6c04 (nothing pending, `runs/signoff.csv` from R14),
+ends with:
 
-    (the release run had not ended at this commit)
+    SIGNOFF PASS delano_amc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The release holds, all built by `make signoff` (or `make handoff` and `make reports` from the
 final layout), none committed:
