@@ -55,7 +55,9 @@ eased. A second review of the fixed plan gave rows 14 to 18.
        ``req_ready`` and ``fence_ready`` stay low. Lines cached before the reset are dropped, and
        the reset's minimum length is specified.
      - Bench runs ``reset_core`` and ``reset_all`` (random start states, a request in the first ready
-       cycle). Gate-level runs from random starts are not run yet.
+       cycle). R14: sign-off's gatesim runs every bench run, these two among them, on the synthesised
+       and the final netlist from four starts each (three random, all ones), and all pass; the
+       four-state check after reset on the final netlist passes.
    * - 5
      - The stock fakeram simulation models OR each write into the old word and drive X while
        ``ce_in`` is low. Allocation ORs tags, invalidation leaves lines valid, initialisation
@@ -71,7 +73,8 @@ eased. A second review of the fixed plan gave rows 14 to 18.
      - Each group clock is a register output on ``test_clk``. The sequencer synchronises
        ``scan_en`` and changes the pattern only at a frame boundary, completed by row 14.
      - Bench run ``test_clocks`` and the sequencer's own test. The scan shift simulation through
-       every chain ran on a trial stitch only, not yet on the final netlist.
+       every chain ran on a trial stitch first; R14: the scan shift simulation through all 16 chains
+       of the final netlist, with capture and back, passes.
    * - 7
      - BIST starts while lines hold unflushed sums. March C- overwrites them, and requests in the
        pipeline share the macros.
@@ -95,7 +98,8 @@ eased. A second review of the fixed plan gave rows 14 to 18.
        hold buffers. The first placement held 6,710 um\ :sup:`2` of cells and taps, which with 8%
        added gives a core of 236 x 147 um at 53%. The routed area of the first full pass fixes it at
        RTL freeze.
-     - Floorplan check on the placed layout (52.1% in run R02). The routed figure is open.
+     - Floorplan check on the placed layout (52.1% in run R02); R14 routed at 53.3% in the
+       layout check.
    * - 10
      - The macro band draws 1.6 to 1.8 W/mm\ :sup:`2` (estimate), and each rail has one bump per
        5,000 um\ :sup:`2`. With each bump taken as one source point and a plain mesh, the drop
@@ -103,8 +107,8 @@ eased. A second review of the fixed plan gave rows 14 to 18.
      - serious
      - Wide M8 and M9 straps through every bump site in both directions, denser M7 over the macro
        band, each bump as several source points on its pad, and a grid estimate before placement.
-     - Grid estimates in runs R01 and R02 (1.00% on VDD). Sign-off IR in functional mode and the
-       shift IR script are not run yet.
+     - Grid estimates in runs R01 and R02 (1.00% on VDD). R14: sign-off ``ir`` 0.73% on VDD and
+       0.59% on VSS; shift drop 0.16% per rail.
    * - 11
      - An SRAM clock lead of 60 ps at SS shrinks to about 32 ps at FF. With 39 ps clock-to-output,
        50 ps hold, 8 ps uncertainty and OCV the margin is about 5 ps, and negative with an LVT
@@ -112,7 +116,8 @@ eased. A second review of the fixed plan gave rows 14 to 18.
      - minor
      - A lead of at least 45 ps at FF (about 80 ps at SS), RVT flops on SRAM inputs and room for
        hold buffers in each channel.
-     - Sign-off hold at FF in every mode and the hold buffer share script, not run yet
+     - R14: sign-off hold at FF met in every mode (+1.9 ps functional, +4.9 ps shift and capture);
+       SRAM leads 53.9 to 78.2 ps at FF; hold buffers 6.30% of cell area
    * - 12
      - The ring has no back-pressure. A four-phase handshake takes about five ring cycles, so
        frames to this node closer than that are lost.
@@ -125,8 +130,8 @@ eased. A second review of the fixed plan gave rows 14 to 18.
        compare and the logic driving SRAM inputs are neither controlled nor observed.
      - minor
      - In test mode each SRAM wrapper returns the XOR of its write data and address as read data.
-     - Scan shift and capture simulation (trial stitch only), sign-off equivalence in functional mode
-       (not run yet)
+     - R14: scan shift and capture simulation through every chain of the final netlist, and
+       sign-off's equiv and rtl checks (functional mode) pass
    * - 14
      - Groups 2 and 3 are still high at the frame boundary when capture drives every group high,
        so they get no capture edge. The return to shift adds an edge in group 3. A ``scan_en``
@@ -136,7 +141,8 @@ eased. A second review of the fixed plan gave rows 14 to 18.
        low for one frame, switches the scan enable of flops and clock gates inside that frame, and
        starts each new pulse only at its own rise.
      - Bench run ``test_clocks`` and the sequencer's own test (edges per group per frame through
-       shift, capture and back). The same count on the final netlist is not run yet.
+       shift, capture and back). R14: the same count on the final netlist passes (every group one
+       edge a frame), and ``test_clocks`` passes in gatesim.
    * - 15
      - A fence waits under back-pressure while missing requests take every freed flush entry. The
        sweep never sees two free entries and the fence never ends.
@@ -153,7 +159,8 @@ eased. A second review of the fixed plan gave rows 14 to 18.
        of each frame and constrained against ``test_clk``. The timing of ``scan_in``,
        ``scan_out`` and ``scan_en`` is specified from it.
      - The constraints time ``test_frame`` against ``test_clk`` in every mode (sign-off early check).
-       The scan shift simulation on the final netlist is not run yet.
+       R14: the scan shift simulation on the final netlist passes, and the sdc and slack checks
+       pass in every mode.
    * - 17
      - The BIST condition (every class fenced, queues empty) still holds after a fence of each
        class and one more request, which now sits in a line, so March C- overwrites its result.
@@ -198,7 +205,7 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - minor
      - The core is sized from the routed area per synthesised area of R06 at the new depth, and the
        layout check accepts one point.
-     - R09 floorplan (235.87 x 146.88 um core); the final layout is not routed yet
+     - R09 floorplan (235.87 x 146.88 um core); R14 routed at 53.3% (layout check, one point)
    * - 21
      - Register insertion of 693 to 802 ps at SS. The tree builder's delay chains set the worst
        setup path (``u_bank1.flush_valid_reg`` behind five delay buffers), the port skew miss at
@@ -214,14 +221,17 @@ Where the covering run is not yet a routed sign-off run, the row says so.
        registers lie within 12 ps of their mean, the SRAM leads are 53.9 to 78.2 ps at FF and
        the estimated worst clock pin slew at TT is 35.1 ps. Insertion came down only to 693 ps
        at SS, since the path from the clock pin to a bank's root gate takes about 410 ps.
-     - R09 and R10 at global route (estimates); the routed figures are in the R10 sign-off run
+     - R09 and R10 at global route (estimates); the routed figures are in the R10 sign-off run.
+       R14 sign-off: clock slew 43.6 ps at TT, port skew 24.8 ps at SS, SRAM leads 53.9 to
+       78.2 ps at FF, ``clocks`` and ``macros`` pass
    * - 22
      - In functional mode the scan ports were timed at 0 ns, which the sdc check rejects, and
        ``scan_in[4]`` missed hold by 53 ps at SS because the flow never saw that budget.
      - serious
      - The scan ports get 40% of the period with a minimum of 0 in functional mode, and the flow SDC
        carries that budget, so hold repair covers it.
-     - R09 hold repair; sign-off on a routed layout is open
+     - R09 hold repair; R14 sign-off: functional hold met at every corner, the scan ports included
+       (``scan_in[15]`` +1.9 ps at FF), and the sdc check passes
    * - 23
      - In shift, ``req_valid`` reaches ``u_bank1.clock_enable_reg/D`` (the bank's root gate enable,
        a scan flop on its chain) one phase after its own group's edge and misses setup by 1.95 ns.
@@ -229,14 +239,15 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - serious
      - In shift the paths from a tester input to other groups' registers are false, with the reason
        in the SDC. Paths into the port's own group and every path in capture keep their checks.
-     - Constraint read on the R06 layout (no path left); sign-off on a routed layout is open
+     - Constraint read on the R06 layout (no path left); R14 sign-off: shift and capture setup
+       met (+986.6 ps at SS), sdc and exceptions pass
    * - 24
      - The flow repaired hold against its own SDC only, so ``flush_ready`` to ``flush_taken_reg``
        in shift and capture stayed 8 to 15 ps short.
      - serious
      - The flow SDC adds every mode's port budgets (scan ports in func, tester ports in shift and
        capture), so the one-corner repair sessions see all three modes.
-     - R09 hold repair; the check that no mode lost slack to another is the routed sign-off run
+     - R09 hold repair; R14 sign-off: hold met in all three modes at every corner
    * - 25
      - R06 ran the routed ECO stages as reports only and left -13.1 ps of setup at SS.
      - serious
@@ -257,18 +268,20 @@ Where the covering run is not yet a routed sign-off run, the row says so.
        still requires at least ten capture frames with a group 2 change.
      - ``test_clocks`` on the R06 final and synthesised netlists from all four starts; case
        ``bench_ring_on_group3`` (the ring node on group 3's clock must fail). The sign-off gatesim
-       check on a new final netlist is open
+       check on the R14 final netlist passes ``test_clocks`` from all four starts
    * - 27
      - The router left four M4 spacing markers where each bank's data0 abuts data1.
      - minor
      - data1 stands one row step (2.16 um, also a whole number of M4 tracks) below data0, and the
        floorplan check holds the gap.
-     - Floorplan check and its failing case ``floorplan_abutted_data``; routed DRC open
+     - Floorplan check and its failing case ``floorplan_abutted_data``; R14: router 0
+       violations, sign-off drc passes
    * - 28
      - Idle power was 14.3% of full load against 15%, which leaves little margin.
      - minor
      - Measured again on each final layout and reported with its run.
-     - R10: 13.1% (1.470 of 11.200 mW, SS, extracted), the project's idle power check
+     - R10: 13.1% (1.470 of 11.200 mW, SS, extracted), the project's idle power check; R14:
+       13.1% (1.480 of 11.300 mW)
    * - 29
      - Routed hold at FF missed by up to 10.7 ps on scan inputs of registers that the long-leaf
        split had moved later, and at SS by 23.0 ps from ``scan_in[8]`` and the ring inputs to the
@@ -278,7 +291,7 @@ Where the covering run is not yet a routed sign-off run, the row says so.
      - The split runs ahead of the FF hold repair, and the hold margins are 15 ps at FF and SS,
        with an SS hold repair on the global routes.
      - R11: functional hold met at every corner (+2.7 ps at FF at worst); the ring ports in shift
-       and capture still miss by 15.1 ps at SS, which stays open
+       and capture still miss by 15.1 ps at SS (closed by rows 33 and 34; R14 meets every mode)
    * - 30
      - The routed ECO's incremental detailed route took every net of the block as its work again,
        on top of the existing wires (606,200 violations 30% into its first pass), and ended in a
