@@ -160,8 +160,11 @@ From this run's ``make reports`` (worst slack per clock, extracted, one corner a
     FIGURE ir func_full ss VSS drop_mv 4.250 drop_pct 0.670 drop_125_pct 0.838
     FIGURE power func_idle ss total_mw 3.010
     FIGURE power shift ss total_mw 6.010
+    FIGURE ir shift ss VDD drop_mv 0.983 drop_pct 0.160 drop_125_pct 0.200
+    FIGURE ir shift ss VSS drop_mv 0.972 drop_pct 0.150 drop_125_pct 0.188
     FIGURE power capture ss total_mw 6.480
     FIGURE ir capture ss VDD drop_mv 1.010 drop_pct 0.160 drop_125_pct 0.200
+    FIGURE ir capture ss VSS drop_mv 1.010 drop_pct 0.160 drop_125_pct 0.200
 
 The reports choose a port budget's reference register with one corner loaded and sign-off with
 three, so the port hold figures differ: shift at SS reads +23.0 ps here and +15.7 ps in sign-off,
