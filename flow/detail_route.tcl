@@ -2,10 +2,10 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings.tcl
 read_physical_libraries
-read_db $build/5_4_grt.odb
+read_db $build/5_4_grt_setup.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 if {![grt::have_routes]} {
-  utl::error FLW 70 "5_4_grt.odb holds no global routes"
+  utl::error FLW 70 "5_4_grt_setup.odb holds no global routes"
 }
 
 # The thread count comes from the make file, so that runs repeat exactly.

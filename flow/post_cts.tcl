@@ -18,6 +18,11 @@ report_corner_summary hold ss
 # gets a chain of BUFx2 that delays it by half the difference between the worst setup slack of
 # the paths it launches and of those it captures, within its gap to the mean of all core_clk
 # registers, in steps measured on the tree's own pads.
+#
+# A group with a register on a port path is padded to within 25 ps of the mean whatever the
+# slack rule gives: sign-off bounds the spread of those registers around their mean (5% of the
+# period, 53.3 ps), and in run R15 u_req_stage.write_pointer_reg, padded by the rule alone, stood
+# 87.1 ps before it at SS on the final layout. The 25 ps leave room for the step to extraction.
 source $::env(FLOW_DIR)/trim_delay_chains.tcl
 sta::worst_slack -max
 set registers [trim_all_registers]
@@ -31,6 +36,29 @@ foreach pin $registers {
     lappend late_groups([[[$inst findITerm CLK] getNet] getName]) [list $pin $arrival]
   }
 }
+# A register on a port path: an input port in the fan-in of its data input, or an output port
+# in the fan-out of its output
+proc on_port_path {register} {
+  foreach pin [get_fanin -to [get_pins $register/D] -startpoints_only -trace_arcs all] {
+    if {[$pin is_top_level_port]} {
+      return 1
+    }
+  }
+  foreach output {QN Q} {
+    set pins [get_pins -quiet $register/$output]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    foreach pin [get_fanout -from $pins -endpoints_only -trace_arcs all] {
+      if {[$pin is_top_level_port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set port_gap_ps 25.0
+
 # Worst slack of the paths that a core_clk edge captures
 proc core_clock_slack {paths} {
   set worst 1e9
@@ -51,6 +79,13 @@ foreach name [lsort [array names late_groups]] {
   set captured [core_clock_slack [find_timing_paths -to $data_pins -path_delay max -group_path_count 100]]
   set launched [core_clock_slack [find_timing_paths -from $clock_pins -path_delay max -group_path_count 100]]
   set shift [expr {min($gap, max(0.0, ($launched - $captured) / 2.0))}]
+  set port_registers 0
+  foreach entry $late_groups($name) {
+    incr port_registers [on_port_path [string range [lindex $entry 0] 0 end-4]]
+  }
+  if {$port_registers} {
+    set shift [expr {max($shift, $gap - $port_gap_ps)}]
+  }
   set count [expr {int(floor($shift / $step + 0.5))}]
   set loads [lmap entry $late_groups($name) {sta::find_pin [lindex $entry 0]}]
   set first [[ord::get_db_block] findInst [string range [lindex $late_groups($name) 0 0] 0 end-4]]
@@ -73,8 +108,8 @@ foreach name [lsort [array names late_groups]] {
       }
     }
   }
-  puts [format "FIGURE repair early_registers net %s registers %d gap_ss_ps %.1f captured_ps %.1f launched_ps %.1f pads %d" \
-    $name [llength $late_groups($name)] $gap $captured $launched $count]
+  puts [format "FIGURE repair early_registers net %s registers %d port_registers %d gap_ss_ps %.1f captured_ps %.1f launched_ps %.1f pads %d" \
+    $name [llength $late_groups($name)] $port_registers $gap $captured $launched $count]
 }
 if {$added} {
   # The buffer next to the registers drives their wires, so it is sized like a leaf buffer

@@ -35,7 +35,7 @@ BACKEND_ENV = ECO_REPAIR=$(ECO_REPAIR) QT_QPA_PLATFORM=offscreen FLOW_DIR=flow F
 .PHONY: stitch cts grt route final gds handoff backend-clean backend-force
 stitch: $(FLOW_BUILD)/5_1_stitch.odb
 cts: $(FLOW_BUILD)/5_3_repair.odb
-grt: $(FLOW_BUILD)/5_4_grt.odb
+grt: $(FLOW_BUILD)/5_4_grt_setup.odb
 route: $(FLOW_BUILD)/5_5_drt.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
@@ -69,7 +69,9 @@ $(eval $(call backend_stage,5_3_setup,repair_setup.tcl,5_2_cts.odb))
 $(eval $(call backend_stage,5_3_hold,repair_hold.tcl,5_3_setup.odb,flow/split_long_leaves.tcl))
 $(eval $(call backend_stage,5_3_repair,post_cts.tcl,5_3_hold.odb))
 $(eval $(call backend_stage,5_4_grt,global_route.tcl,5_3_repair.odb))
-$(eval $(call backend_stage,5_5_drt,detail_route.tcl,5_4_grt.odb))
+$(eval $(call backend_stage,5_4_grt_hold,grt_hold.tcl,5_4_grt.odb))
+$(eval $(call backend_stage,5_4_grt_setup,grt_setup.tcl,5_4_grt_hold.odb))
+$(eval $(call backend_stage,5_5_drt,detail_route.tcl,5_4_grt_setup.odb))
 $(eval $(call backend_stage,5_6_eco_setup,eco_setup.tcl,5_5_drt.odb,flow/eco.tcl, eco_repair=$(ECO_REPAIR)))
 $(eval $(call backend_stage,5_6_eco,eco_hold.tcl,5_6_eco_setup.odb,flow/eco.tcl, eco_repair=$(ECO_REPAIR)))
 $(eval $(call backend_stage,6_final,finish.tcl,5_6_eco.odb))
@@ -100,6 +102,6 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	@grep -E "ERROR|WARNING" $(BACKEND_LOGS)/6_gds.log || true
 
 backend-clean:
-	rm -f $(foreach stage,5_1_stitch 5_2_cts 5_3_setup 5_3_hold 5_3_repair 5_4_grt 5_5_drt 5_6_eco_setup 5_6_eco 6_final,\
+	rm -f $(foreach stage,5_1_stitch 5_2_cts 5_3_setup 5_3_hold 5_3_repair 5_4_grt 5_4_grt_hold 5_4_grt_setup 5_5_drt 5_6_eco_setup 5_6_eco 6_final,\
 	  $(FLOW_BUILD)/$(stage).odb $(BACKEND_STAMPS)/$(stage).sha)
 	rm -rf $(HANDOFF)
