@@ -402,6 +402,69 @@ Where the covering run is not yet a routed sign-off run, the row says so.
        of every mode from the reports and fails below +6.0 and +1.9 ps.
      - R15: setup +2.6 ps at SS and hold -10.5 ps at FF in the functional mode, both below their
        floors; open
+   * - 39
+     - In R15 the functional hold at FF failed by 10.5 ps inside bank 3 once routed
+       (``u_bank3.access_operand[39]_reg`` to ``u_bank3.merge_operand[39]_reg/D``), and by up to
+       5.7 ps at 22 more endpoints there. The capture clock runs through the deepest gated subtree
+       of the bank (leaf gate ``_74090_``, an ICGx1 behind a branch buffer with 31 to 35 fF of
+       wire, and three buffer levels below it), the launch through a shallower one, so the two
+       part at the bank's first buffer and on-chip variation acts on about 170 ps of capture
+       clock against 107 ps of launch clock at FF (final layout, extracted). The only FF hold
+       repair ran on the placement estimate; on R15's global routes at FF the path read +1.3 ps,
+       and the data inputs' hold slack fell by 10.7 ps at the 99th percentile and by up to
+       14.3 ps from there to the final layout (scan inputs 3.4 ps at the 99th percentile).
+     - serious
+     - Two stages between global and detailed routing, each an incremental global route on the
+       stored routes: hold at FF on the global routes' parasitics with 15 ps for data inputs and
+       7 ps for scan inputs (``flow/grt_hold.tcl``), then setup at SS with 20 ps and SS hold
+       again (``flow/grt_setup.tcl``), since the FF hold buffers lengthen paths at SS. The deep
+       subtree itself stays; the margin covers it.
+     - On R15's global routes the FF stage added 178 hold buffers (hold share 1.71 to 1.92%).
+       R16, from a clean checkout: the FF stage added 241 instances (hold share 1.73 to 2.03%),
+       routed hold at FF +2.0 ps (flow) and +1.96 ps in sign-off, every mode and corner met
+   * - 40
+     - In R15 sign-off's port skew check failed in the functional mode on ``core_clk``: 87.1 ps
+       at SS against 53.3 ps (5% of the period). The request stage's early register group
+       (11 registers, 10 on port paths) was padded by the slack rule of row 36 for only half
+       the difference between its launched and captured slack, and stayed 87 ps before the port
+       registers' mean.
+     - serious
+     - A group with a register on a port path (an input port in its data input's fan-in or an
+       output port in its output's fan-out) is padded to within 25 ps of the mean whatever the
+       slack rule gives; the SS repair that follows takes back the setup of the paths it
+       launches.
+     - R16, from a clean checkout: the request stage group got four pads and is within the bound.
+       Open: ``reg_read_data[8]_reg``, the last flop of chain 7, now arrives 70.4 ps after the
+       ``core_clk`` mean at SS behind the ten BUFx2 pads of group mux 1's branch and a clock gate.
+       ``flow/post_cts.tcl`` now also speeds the own clock path of a port register more than 30 ps
+       after the mean (SLVT variants of its cells that clock at most 64 registers), not yet routed
+   * - 41
+     - In R15 42 data pins exceeded the library's 320 ps slew limit at SS once routed (worst
+       ``_40945_/A``, 380 ps, in every mode and corner): a net of 101 loads in bank 2 behind
+       ``place8829`` (BUFx10) read 321 ps at its far pins on the global routes after the setup
+       repair of that stage, which runs after the electrical repair and resizes and removes
+       buffers.
+     - moderate
+     - Electrical repair (20% slew and capacitance margin) runs again as the last repair before
+       detailed routing (``flow/grt_setup.tcl``), and the stage writes its remaining electrical
+       violations to a report.
+     - On R15's global routes: two nets buffered again, no violation left. R16, from a clean checkout: sign-off's
+       electrical check meets every slew and capacitance limit in every mode and corner
+   * - 42
+     - In R16 21 register clock pins reached 93.5 ps of slew at TT (limit 60) behind two BUFx2
+       leaf buffers and three BUFx2 pads that drive 8.5 to 15.9 fF of wire; the placement
+       estimate already read 107 to 149 ps at SS there. The leaf sizing judged each buffer's
+       output pin alone, and a master swap leaves the buffer's nets without wire parasitics
+       until they are estimated again, so the sizes were chosen on the pins' load; the sizing
+       after the early register padding also offered BUFx2.
+     - serious
+     - The sizing judges the worst slew on the buffer's net (output and every pin driven),
+       counts a buffer that drives clock pins as a clock buffer whatever its net's type, no
+       longer offers BUFx2 after the padding, and after the choice estimates the wires again
+       and raises every buffer still over the target by one size, in up to eight rounds.
+     - Repair stage on R16's ``5_3_hold.odb`` (estimates): 54 buffers raised in four rounds,
+       worst 41.7 ps at SS (target 35, six buffers over, all BUFx12); the two worst R16 nets now
+       BUFx12 at 37.9 and 41.3 ps. Not yet routed
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -114,12 +114,121 @@ foreach name [lsort [array names late_groups]] {
 if {$added} {
   # The buffer next to the registers drives their wires, so it is sized like a leaf buffer
   source $::env(FLOW_DIR)/size_clock_tree.tcl
-  size_clock_tree 35.0 {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+  size_clock_tree 35.0 {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
     BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R} 1
   legalize
   estimate_parasitics -placement
   report_corner_summary padded ss
 }
+
+# Port registers late against the mean
+# Sign-off bounds the clock arrival of each register on a port path, the chains' first and last
+# flops among them, to 5% of the period (53.3 ps) from the mean of all core_clk registers, at
+# every corner. In run R16 reg_read_data[8]_reg, the last flop of chain 7 (its output drives
+# scan_out[7]), arrived 70.4 ps after that mean at SS on the final layout: it sits behind a clock
+# gate under a leaf buffer of the branch of group mux 1 that the tree stage padded with ten
+# BUFx2. Here a port register more than 30 ps after the mean has the cells of its own clock path
+# (those that clock at most 64 registers) swapped to their SLVT variant, from the register up,
+# until it is within 30 ps; the repairs below then take the paths it launches and captures. Its
+# own clock path's cells, swapped to SLVT in a session on R16's final database, took 52 ps from
+# its arrival at SS. The clock, reset, scan enable and test mode ports are left out.
+proc port_register_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(core_clk|ring_clk|test_clk|core_rst_n|ring_rst_n|test_rst_n|scan_en|test_mode)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  # One port a call: with the whole list, get_fanin returned one pin a port. The registers are
+  # kept by their database names, which escape the brackets that the timer's names leave bare.
+  set registers {}
+  foreach port $inputs {
+    foreach pin [get_fanout -from $port -endpoints_only -trace_arcs all] {
+      if {[regexp {/(D|SI)$} [get_full_name $pin]]} {
+        dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -trace_arcs all] {
+      if {[regexp {/CLK$} [get_full_name $pin]]} {
+        dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+      }
+    }
+  }
+  set pins {}
+  foreach inst [dict keys $registers] {
+    set odb_inst [[ord::get_db_block] findInst $inst]
+    if {$odb_inst ne "NULL" && [regexp {^(SDF|DFF)} [[$odb_inst getMaster] getName]]} {
+      lappend pins $inst/CLK
+    }
+  }
+  return $pins
+}
+
+proc clock_subtree_registers {inst} {
+  set count 0
+  set pending [list [trim_output $inst]]
+  while {[llength $pending] && $count <= 64} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        incr count
+      } elseif {[regexp {^(BUF|ICG)} $master]} {
+        lappend pending [trim_output $load]
+      }
+    }
+  }
+  return $count
+}
+
+# The arrivals are read from the timing graph, which a slack query brings up to date
+estimate_parasitics -placement
+sta::worst_slack -max
+set port_pins [port_register_pins]
+set all_mean [trim_mean [trim_all_registers]]
+set swapped 0
+set late 0
+foreach pin $port_pins {
+  set arrival [trim_arrival $pin]
+  if {$arrival eq "" || $arrival - $all_mean <= 30.0} {
+    continue
+  }
+  incr late
+  set before $arrival
+  set net [[[[ord::get_db_block] findInst [string range $pin 0 end-4]] findITerm CLK] getNet]
+  while {$arrival - $all_mean > 30.0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] ||
+        [clock_subtree_registers $driver] > 64} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regsub {_(R|L)$} $master {_SL} faster]} {
+      $driver swapMaster [[ord::get_db] findMaster $faster]
+      incr swapped
+    }
+    set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set arrival [trim_arrival $pin]
+  }
+  puts [format "FIGURE repair late_port_register %s mean_ps %.1f from_ps %.1f to_ps %.1f" \
+    [string range $pin 0 end-4] $all_mean $before $arrival]
+}
+puts [format "FIGURE repair port_registers %d late %d mean_ss_ps %.1f clock_cells_swapped %d" \
+  [llength $port_pins] $late $all_mean $swapped]
 
 # At SS the hold margin is wider than at FF: in run R10, scan_in[8] to reg_address[1]_reg/SI in
 # capture read +7.8 ps at SS on the global routes and -23.0 ps once routed and extracted, since

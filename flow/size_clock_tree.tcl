@@ -36,15 +36,34 @@ proc clock_buffer_level {inst} {
   return $level
 }
 
+# The worst slew on the buffer's net: at its output and at every pin it drives. In run R16 the
+# output pins alone were judged, and two BUFx2 that drive early registers over 13 to 16 fF of
+# wire gave 93 ps at the registers' clock pins at TT once routed.
 proc clock_output_slew {inst} {
   set pin [get_pins [$inst getName]/Y]
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set worst [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+  }
+  return $worst
 }
 
 proc drives_registers {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "INPUT" &&
         [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A buffer of the clock network: its net is a clock net, or it drives register or clock gate
+# clock pins. The pads that insert_buffer adds get nets of the signal type, and in run R16 the
+# sizing passed over them for that reason.
+proc drives_clock_pins {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
       return 1
     }
   }
@@ -69,7 +88,7 @@ proc size_clock_tree {target_ps sizes {leaves_only 0}} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    if {$output eq "NULL" || ([$output getSigType] ne "CLOCK" && ![drives_clock_pins $inst])} {
       continue
     }
     if {$leaves_only && ![drives_registers $inst]} {
@@ -107,6 +126,48 @@ proc size_clock_tree {target_ps sizes {leaves_only 0}} {
     }
     incr chosen([$picked getName])
   }
+  # A master swap leaves the nets at the buffer without wire parasitics until they are estimated
+  # again, so the choice above sees the pins' load alone. In run R16 it left BUFx2 and BUFx4
+  # leaf buffers that drive 13 to 16 fF of wire at 72 to 149 ps of slew on the estimate. The
+  # wires are estimated again and every buffer still over the target takes the next size of the
+  # list, until none is over or the list ends.
+  set order {}
+  foreach master $masters {
+    lappend order [$master getName]
+  }
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set raised 0
+    foreach entry $entries {
+      set inst [lindex $entry 1]
+      if {[clock_output_slew $inst] <= $target_ps} {
+        continue
+      }
+      set index [lsearch -exact $order [[$inst getMaster] getName]]
+      if {$index < 0 || $index + 1 >= [llength $order]} {
+        continue
+      }
+      incr chosen([[$inst getMaster] getName]) -1
+      $inst swapMaster [lindex $masters [expr {$index + 1}]]
+      incr chosen([lindex $order [expr {$index + 1}]])
+      incr raised
+    }
+    puts [format "FIGURE cts sizing round %d raised %d" $round $raised]
+    if {$raised == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set over 0
+  set worst 0.0
+  foreach entry $entries {
+    set slew [clock_output_slew [lindex $entry 1]]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $target_ps} {
+      incr over
+    }
+  }
+  puts [format "FIGURE cts sizing over_target %d worst_slew_ss_ps %.1f" $over $worst]
   set counts {}
   foreach name [lsort [array names chosen]] {
     lappend counts "$name $chosen($name)"

@@ -153,3 +153,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - router 0 violations
      - 52,354 instances, 52.1%; hold buffers 1.73% of cell area; cell area 6,663.9 um2
+   * - :doc:`r16_release_1_1_routed_hold_and_slew`
+     - 47d9ccd from a clean checkout
+     - full sign-off: SIGNOFF FAIL (clocks open: clock pin slew at TT and port skew; slack and electrical only on stale pending rows; 25 checks passed)
+     - +2.9 (func, SS)
+     - 0 in every mode
+     - +2.0 at FF (func and capture)
+     - 0
+     - router 0 violations
+     - 52,648 instances, 52.2%; hold buffers 2.03% of cell area; cell area 6,682.9 um2

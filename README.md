@@ -7,7 +7,7 @@ to the host bridge as host atomics. It accepts one request and issues one flush 
 937.5 MHz in ASAP7, as one flat block of about 48,000 placed instances and twelve fakeram macros, with
 full scan on four staggered shift clocks, clock gating and memory BIST.
 
-![Routed block, signal wiring without the supply mesh, run R14](runs/img/r14_routed.png)
+![Routed block, signal wiring without the supply mesh, run R14 (release 1.0)](runs/img/r14_routed.png)
 
 The specification is in [doc/](doc/index.rst): the [plan](doc/plan.rst), the
 [interface](doc/interface.rst), the [protocol models](doc/models.rst), the
@@ -25,24 +25,24 @@ record check included). The table below gives release 1.0's figures, all from R1
 inputs are those of commit d2ad58c.
 
 **Release 1.1 is not signed off.** It recovers the power and area that the clock network and
-the hold repair spend, on the same function, outline and targets (design review rows 35 to 38):
+the hold repair spend, on the same function, outline and targets (design review rows 35 to 41):
 the scan chains are reordered along the clock leaves after the tree, the hold repair margin is
 set per path class, the tree builder no longer pads its trunk, its root buffer sits at the clock
-pin, the leaf buffers are sized to their loads, and the early branches are padded where they
-part. [Run R15](runs/r15_release_1_1_clock_and_scan_hold.rst), `make signoff` from a clean
-checkout (build inputs of commit 6c9fc8f), routed the block with no violation, cut the hold
-buffers from 6.30% to 1.73% of cell area and the clock group power from 2.91 to 2.25 mW, but it
-fails sign-off: **SIGNOFF FAIL** in slack, clocks and electrical (25 checks passed). Clock pins
-reach 92.5 ps of slew at TT (limit 60) behind BUFx2 pads that drive early register groups
-directly; the functional hold at FF misses by up to 10.5 ps inside bank 3, where one gate subtree
-stays late; the request stage's early registers break the port skew bound (87.1 ps against 53.4);
-and 40 to 45 data pins exceed 320 ps of slew. The job
-targets below give R15's figures. Release 1.0 remains the signed-off release.
+pin, the leaf buffers are sized to their loads, the early branches are padded where they part,
+and hold at FF, setup at SS and slew are repaired once more on the global routes.
+[Run R16](runs/r16_release_1_1_routed_hold_and_slew.rst), `make signoff` from a clean checkout of
+commit 47d9ccd, routed the block with no violation and meets hold at every corner in every mode
+(+1.96 ps at FF) and the data pin slew limit, with hold buffers at 2.03% of cell area (1.0:
+6.30%) and the clock group at 2.23 mW (1.0: 2.91), but it fails sign-off: **SIGNOFF FAIL**
+(25 checks passed; `slack` and `electrical` fail only on their stale pending rows, removed
+since; `clocks` open). Two items remain in `clocks`: 21 clock pins reach 93.5 ps of slew at TT
+(limit 60) behind two BUFx2 leaf drivers, three BUFx2 pads and one BUFx12 on a long wire, and
+`reg_read_data[8]_reg` arrives 70.4 ps after the `core_clk` mean at SS (limit 53.4). The job
+targets below give R16's figures. Release 1.0 remains the signed-off release.
 
-The flow at the head of main also sizes the pads that drive registers (commit 0dba498): in a tree
-trial on R14's placement the worst register clock pin slew at SS fell from 154.3 to 67.4 ps
-(placement estimates, see the R15 record). It has not been run to routing. The
-late subtree of bank 3 has no fix yet.
+The flow at the head of main also judges each clock leaf buffer by the worst slew on its net and
+estimates the wires again after sizing (see the R16 record, "After R16"); it has not been run to
+routing. The late port register has no rule yet.
 
 ## Releases
 
@@ -50,6 +50,7 @@ late subtree of bank 3 has no fix yet.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 7f7a61f (build inputs of d2ad58c) | R14 | SIGNOFF PASS, 29 checks with the record | 2.91 mW | 11.300 mW | 6.30% | 685 ps | +5.9 ps, +1.9 ps |
 | 1.1 (not released) | 6c9fc8f (R15's build inputs) | R15 | SIGNOFF FAIL: slack (hold), clocks (slew, port skew), electrical (slew) | 2.25 mW | 10.500 mW | 1.73% | 595 ps | +2.6 ps, -10.5 ps |
+| 1.1 (not released) | 47d9ccd | R16 | SIGNOFF FAIL: clocks (slew at TT, port skew), and two stale pending rows | 2.23 mW | 10.500 mW | 2.03% | 630.6 ps | +2.9 ps, +2.0 ps |
 
 Release 1.0 is rebuilt from its commit: `git checkout 7f7a61f`, then `make signoff` in a clean
 checkout (`build/` empty). Its build inputs are those of commit d2ad58c, and the commits between
@@ -63,13 +64,13 @@ the other project checks and judges (`scripts/job_targets.py`, `scripts/idle_pow
 
 | Target | Limit | Release 1.0 (R14) | Release 1.1 |
 |---|---|---|---|
-| Clock group power, func full-rate report at SS | at most 1.75 mW | 2.91 mW | missed: 2.25 mW (internal 1.07, switching 1.16) |
-| Standard-cell full load, idle check's busy window | at most 9.9 mW | 11.300 mW | missed: 10.500 mW |
-| Hold buffers | at most 3.0% of cell area | 6.30% (6,123 instances) | met: 1.73% (115.0 of 6,663.9 um2, flow figure) |
-| `core_clk` insertion at SS to the latest register (SS timing model) | at most 450 ps | 685 ps | missed: 595 ps (347 to 595) |
-| Idle power | at most 15% of full load | 13.1% (1.480 of 11.300 mW) | met: 12.2% (1.280 of 10.500 mW) |
-| Least setup margin at SS, every mode | no lower than +6.0 ps | +5.9 ps (func) | missed: +2.6 ps (func) |
-| Least hold margin at FF, every mode | no lower than +1.9 ps | +1.9 ps (func) | missed: -10.5 ps (func and capture, bank 3) |
+| Clock group power, func full-rate report at SS | at most 1.75 mW | 2.91 mW | missed: 2.23 mW (internal 1.04, switching 1.17), R16 |
+| Standard-cell full load, idle check's busy window | at most 9.9 mW | 11.300 mW | missed: 10.500 mW, R16 |
+| Hold buffers | at most 3.0% of cell area | 6.30% (6,123 instances) | met: 2.03% (1,859 instances, 135.5 of 6,682.9 um2), R16 |
+| `core_clk` insertion at SS to the latest register (SS timing model) | at most 450 ps | 685 ps | missed: 630.6 ps, R16 (R15: 595 ps) |
+| Idle power | at most 15% of full load | 13.1% (1.480 of 11.300 mW) | met: 12.3% (1.290 of 10.500 mW), R16 |
+| Least setup margin at SS, every mode | no lower than +6.0 ps | +5.9 ps (func) | missed: +2.9 ps (func), R16 |
+| Least hold margin at FF, every mode | no lower than +1.9 ps | +1.9 ps (func) | met: +2.0 ps (func and capture), R16 |
 
 Three tree structures were tried for the insertion and power targets, each judged at the tree
 stage on R14's placement (R15 record, tree trials): the builder without its trunk padding
