@@ -41,8 +41,9 @@ since; `clocks` open). Two items remain in `clocks`: 21 clock pins reach 93.5 ps
 targets below give R16's figures. Release 1.0 remains the signed-off release.
 
 The flow at the head of main also judges each clock leaf buffer by the worst slew on its net and
-estimates the wires again after sizing (see the R16 record, "After R16"); it has not been run to
-routing. The late port register has no rule yet.
+estimates the wires again after sizing, and speeds the own clock path of a port register that
+arrives more than 30 ps after the `core_clk` mean (see the R16 record, "After R16"). Neither has
+been through a run from a clean checkout.
 
 ## Releases
 
@@ -78,7 +79,12 @@ stage on R14's placement (R15 record, tree trials): the builder without its trun
 padded below (603 ps), and with the leaf buffers sized (610 ps, R15). What limits insertion is
 the depth of the gated levels: pin, trunk, group mux, root gate, three buffer levels, leaf gate
 and two or three more levels, about 45 ps each at SS, and the padding that brings every other
-branch up to the mean.
+branch up to the mean. In R16 the latest register came at 630.6 ps, behind the ten BUFx2 pads of
+group mux 1's branch. The clock group's power in R16 is 1.04 mW internal and 1.17 mW switching:
+the sizing took the internal part from 1.70 mW (1.0) down, but the switching part, which the
+register clock pins and the clock wires carry, stayed where 1.0 had it (1.18 mW), so the
+1.75 mW target needs fewer clock pins toggling (wider clock gating) or shorter clock wires, not
+smaller buffers alone.
 
 ### Release 1.0 figures
 
