@@ -437,7 +437,8 @@ Where the covering run is not yet a routed sign-off run, the row says so.
        Open: ``reg_read_data[8]_reg``, the last flop of chain 7, now arrives 70.4 ps after the
        ``core_clk`` mean at SS behind the ten BUFx2 pads of group mux 1's branch and a clock gate.
        ``flow/post_cts.tcl`` now also speeds the own clock path of a port register more than 30 ps
-       after the mean (SLVT variants of its cells that clock at most 64 registers), not yet routed
+       after the mean (SLVT variants of its cells that clock at most 64 registers). Routed trial
+       on R16's tree (R16 record): port skew 35.7 ps at most, sign-off's bound met
    * - 41
      - In R15 42 data pins exceeded the library's 320 ps slew limit at SS once routed (worst
        ``_40945_/A``, 380 ps, in every mode and corner): a net of 101 loads in bank 2 behind
@@ -464,7 +465,8 @@ Where the covering run is not yet a routed sign-off run, the row says so.
        and raises every buffer still over the target by one size, in up to eight rounds.
      - Repair stage on R16's ``5_3_hold.odb`` (estimates): 54 buffers raised in four rounds,
        worst 41.7 ps at SS (target 35, six buffers over, all BUFx12); the two worst R16 nets now
-       BUFx12 at 37.9 and 41.3 ps. Not yet routed
+       BUFx12 at 37.9 and 41.3 ps. Routed trial from R16's FF hold repair on (R16 record): worst
+       clock pin slew 40.2 ps at TT, sign-off's bound met; the tree stage's own sizing not rerun
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -190,4 +190,43 @@ estimated again. The R16 nets that failed sign-off now read, on the same estimat
 at 32.0 ps (R16: BUFx2, 107.5 ps). The same sizing runs at the tree stage, which was not run again for
 this. None of it has been routed.
 
-Not done, and open: the insertion and clock power targets, and setup at SS.
+Routed trial of both changes
+----------------------------
+
+To see the two changes on a routed layout before a full run, the stages from the repair stage
+on were run by hand on R16's ``5_3_hold.odb`` (R16's synthesis, placement, tree and FF hold
+repair), each with the flow scripts of this commit and 12 threads, outside ``make``: repair,
+global route with its FF hold and SS setup stages, detailed route, both ECO stages, the final
+stage and the GDS. The tree stage's own sizing, which the same change alters, was not rerun, so
+this is no run of the commit from a clean checkout. Figures::
+
+    FIGURE repair ss setup_wns_ps 12.9 setup_tns_ps 0.0 hold_wns_ps 15.8 hold_tns_ps 0.0
+    FIGURE grt ss setup_wns_ps 15.7 setup_tns_ps 0.0 hold_wns_ps 15.4 hold_tns_ps 0.0
+    FIGURE grt_hold_before ff setup_wns_ps 243.6 setup_tns_ps 0.0 hold_wns_ps -0.9 hold_tns_ps -2.9
+    FIGURE grt_hold ff setup_wns_ps 244.0 setup_tns_ps 0.0 hold_wns_ps 7.1 hold_tns_ps 0.0
+    FIGURE grt_setup ss setup_wns_ps 22.2 setup_tns_ps 0.0 hold_wns_ps 15.4 hold_tns_ps 0.0
+    FIGURE grt_setup instances 52623 utilisation_pct 52.2
+    FIGURE drt violations 0
+    FIGURE 5_6_eco_setup_routed ss setup_wns_ps 1.4 setup_tns_ps 0.0 hold_wns_ps 11.8 hold_tns_ps 0.0
+    FIGURE 5_6_eco_routed ff setup_wns_ps 250.8 setup_tns_ps 0.0 hold_wns_ps 2.0 hold_tns_ps 0.0
+    FIGURE 5_6_eco hold_buffer_area_um2 132.8 cell_area_um2 6685.3 hold_share_pct 1.99
+
+The sign-off command on that layout, ``signoff run signoff/delano_amc.toml --only
+clocks,electrical,slack,parasitics`` with its own output folder (a partial run, so no
+sign-off)::
+
+    PASS  electrical   19 of 19 items passed, 179 s
+    PASS  parasitics   3 of 3 items passed, 180 s
+    PASS  slack        54 of 54 items passed, 180 s
+    FAIL  clocks       45 of 47 items passed, 460 s
+            fail pending/slew/*/TT: nothing fails under the pending row delano_amc:clocks:slew/*/TT: remove the row
+            fail pending/port_skew/func/*/core_clk: nothing fails under the pending row delano_amc:clocks:port_skew/func/*/core_clk: remove the row
+    figures: period_ns=1.067 setup_slack_ns=0.001362 hold_slack_ns=0.002037
+
+Both clock items pass: the worst clock pin slew at TT is 40.2 ps (R16: 93.5) and the largest port
+skew 35.7 ps (R16: 74.0 ps over every mode and clock; the functional ``core_clk`` bound is 53.4).
+The two pending rows are removed. Setup at SS is +1.4 ps and hold at FF +2.0 ps in sign-off; the
+setup floor of +6.0 ps is still missed.
+
+Not done, and open: the full run of this commit from a clean checkout and the release run, the
+insertion and clock power targets, the full-load power, and setup at SS.

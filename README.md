@@ -42,8 +42,12 @@ targets below give R16's figures. Release 1.0 remains the signed-off release.
 
 The flow at the head of main also judges each clock leaf buffer by the worst slew on its net and
 estimates the wires again after sizing, and speeds the own clock path of a port register that
-arrives more than 30 ps after the `core_clk` mean (see the R16 record, "After R16"). Neither has
-been through a run from a clean checkout.
+arrives more than 30 ps after the `core_clk` mean (see the R16 record, "After R16"). A routed
+trial of both from R16's FF hold repair on (R16 record, "Routed trial") passes sign-off's
+`clocks`, `electrical` and `slack` checks in a partial run: worst clock pin slew 40.2 ps at TT,
+port skew 35.7 ps at most, setup +1.4 ps at SS, hold +2.0 ps at FF. The head has not been
+through a full run from a clean checkout, so release 1.1 is not made; its pending list now holds
+the two job target rows alone.
 
 ## Releases
 
