@@ -25,7 +25,7 @@ record check included). The table below gives release 1.0's figures, all from R1
 inputs are those of commit d2ad58c.
 
 **Release 1.1 is not signed off.** It recovers the power and area that the clock network and
-the hold repair spend, on the same function, outline and targets (design review rows 35 to 41):
+the hold repair spend, on the same function, outline and targets (design review rows 35 to 42):
 the scan chains are reordered along the clock leaves after the tree, the hold repair margin is
 set per path class, the tree builder no longer pads its trunk, its root buffer sits at the clock
 pin, the leaf buffers are sized to their loads, the early branches are padded where they part,
@@ -36,7 +36,7 @@ commit 47d9ccd, routed the block with no violation and meets hold at every corne
 6.30%) and the clock group at 2.23 mW (1.0: 2.91), but it fails sign-off: **SIGNOFF FAIL**
 (25 checks passed; `slack` and `electrical` fail only on their stale pending rows, removed
 since; `clocks` open). Two items remain in `clocks`: 21 clock pins reach 93.5 ps of slew at TT
-(limit 60) behind two BUFx2 leaf drivers, three BUFx2 pads and one BUFx12 on a long wire, and
+(limit 60) behind two BUFx2 leaf drivers and three BUFx2 pads, and
 `reg_read_data[8]_reg` arrives 70.4 ps after the `core_clk` mean at SS (limit 53.4). The job
 targets below give R16's figures. Release 1.0 remains the signed-off release.
 
