@@ -107,8 +107,8 @@ are removed after this run. Two items remain, both in ``clocks``:
   (95.0 and 94.2 ps at TT); and three BUFx2 pads over 8.5 to 11.7 fF (64 to 71 ps), 21 register
   pins in all. The BUFx12 ``clkbuf_3_7_0_u_bank3.gated_clock`` also gives 70.7 ps at the clock
   pins of the seven clock gates it drives over 20.7 fF of wire, which are not among the pins
-  that sign-off counts (7,818, as many as the flops and the lockup latch). The placement estimate at the repair stage already read 107 to 149 ps at SS on the
-  BUFx2 nets. The leaf sizing judged each buffer's output pin alone, and a master swap leaves
+  that sign-off counts (7,818, as many as the flops and the lockup latch). The placement
+  estimate at the repair stage already read 107 to 149 ps at SS on the BUFx2 nets. The leaf sizing judged each buffer's output pin alone, and a master swap leaves
   the buffer's nets without wire parasitics until they are estimated again, so it chose sizes on
   the pins' load; the post-repair sizing also offered BUFx2. A threshold swap to SLVT on the
   routed database brings the two worst to 73.6 and 72.9 ps at TT (tried in a session on the
