@@ -44,6 +44,12 @@ report_corner_summary ${eco_output}_routed $eco_corner
 # (the faster cell also shortens hold at FF), and a hold swap at FF must leave setup at FF far
 # above what SS would need. Registers, clock gates, macros and clock tree cells are not swapped.
 # The SLVT share stays under the guard below the specification's 28%.
+# The swaps aim past zero: setup at SS to the target below, and hold at FF to its own, so that
+# the layout keeps the margins that release 1.0 had (setup +6.0 ps at SS, hold +1.9 ps at FF,
+# every mode) with a little room for the sign-off's extraction. R16 showed how close the two
+# read: this stage's routed SS setup was +2.9 ps after its swaps, and the sign-off's +2.9 ps;
+# its FF hold +2.0 ps, and the sign-off's +1.96 ps.
+set swap_target [dict create setup 8.0 hold 3.0]
 set swap_hold_guard_ss 30.0
 set swap_setup_guard [dict create ss 30.0 ff 500.0]
 set swap_slvt_share_guard 0.20
@@ -107,7 +113,7 @@ proc slvt_count {} {
 # the other check at each cell keeps its guard; a swap that breaks a guard is undone.
 proc swap_repair {check} {
   global eco_corner swap_hold_guard_ss swap_setup_guard swap_slvt_share_guard swap_passes \
-    swap_paths swaps
+    swap_paths swaps swap_target
   set block [ord::get_db_block]
   if {$check eq "setup"} {
     set path_delay max
@@ -124,7 +130,7 @@ proc swap_repair {check} {
   set total 0
   for {set pass 0} {$pass < $swap_passes} {incr pass} {
     set ends [find_timing_paths -path_delay $path_delay -group_path_count $swap_paths \
-      -endpoint_path_count 1 -slack_max 0.0]
+      -endpoint_path_count 1 -slack_max [dict get $swap_target $check]]
     if {[llength $ends] == 0} {
       break
     }
@@ -179,12 +185,12 @@ proc swap_repair {check} {
 # The routed database stands as it was saved before extraction, which drops the router's
 # patches, so the swaps are applied to the saved file in a session of their own.
 proc threshold_swap_eco {} {
-  global eco_corner eco_output build swaps
+  global eco_corner eco_output build swaps swap_target
   set swaps {}
-  if {$eco_corner eq "ss" && [sta::worst_slack -max] < 0} {
+  if {$eco_corner eq "ss" && [sta::worst_slack -max] < [dict get $swap_target setup]} {
     swap_repair setup
   }
-  if {[sta::worst_slack -min] < 0} {
+  if {[sta::worst_slack -min] < [dict get $swap_target hold]} {
     swap_repair hold
   }
   report_corner_summary ${eco_output}_swapped $eco_corner
@@ -214,6 +220,9 @@ set hold_failing [expr {[sta::worst_slack -min] < 0}]
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   if {$setup_failing || $hold_failing} {
     puts "FIGURE $eco_output buffering repair skipped (ECO_REPAIR=0) with failing slack"
+  }
+  if {($eco_corner eq "ss" && [sta::worst_slack -max] < [dict get $swap_target setup]) ||
+      [sta::worst_slack -min] < [dict get $swap_target hold]} {
     threshold_swap_eco
   }
   set setup_failing 0

@@ -21,12 +21,13 @@ ci-early: ci-place
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # The hand-off views and reports take the final files as they stand, so they start once the GDS
-# is written.
+# is written. The project checks run with -k, so that one failing check does not leave the
+# others unrun (R16's full-load miss stopped the four-state and shift IR checks).
 signoff: gds
 	$(MAKE) handoff reports
 	@mkdir -p $(BUILD)
 	@status=0; \
-	$(MAKE) -j4 checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k -j4 checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	wait $$checks || status=1; \
 	echo "Project checks (log in $(BUILD)/checks.log):"; \
