@@ -467,6 +467,20 @@ Where the covering run is not yet a routed sign-off run, the row says so.
        worst 41.7 ps at SS (target 35, six buffers over, all BUFx12); the two worst R16 nets now
        BUFx12 at 37.9 and 41.3 ps. Routed trial from R16's FF hold repair on (R16 record): worst
        clock pin slew 40.2 ps at TT, sign-off's bound met; the tree stage's own sizing not rerun
+   * - 43
+    - R16 met setup at SS with +2.9 ps (release 1.0: +5.9 ps, the job's floor +6.0 ps) and hold at
+      FF with +1.96 ps (floor +1.9 ps). The routed threshold-swap repair (``flow/eco.tcl``)
+      stopped at zero slack: its SS stage read -2.0 ps after routing and swapped 11 cells to reach
+      +2.9 ps, the sign-off's figure to the tenth, and its FF stage had nothing below zero to
+      repair at +2.0 ps.
+    - moderate
+    - The swaps aim past zero: setup at SS to +8.0 ps and hold at FF to +3.0 ps, with the same
+      guards (hold at SS and setup at FF clear of each swapped cell, SLVT share under 20%). The
+      2 ps and 1.1 ps above the floors allow for the difference between the stage's
+      extraction and the sign-off's.
+    - Trial on the routed trial database of row 42 (stage scripts of the head, R16's ECO input
+      state): setup at SS +1.4 to +17.0 ps with 16 cells swapped, SLVT share 7.75% unchanged
+      to two places; hold at FF +2.0 to +3.6 ps with one swap. Covering run: R17
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -47,7 +47,11 @@ trial of both from R16's FF hold repair on (R16 record, "Routed trial") passes s
 `clocks`, `electrical` and `slack` checks in a partial run: worst clock pin slew 40.2 ps at TT,
 port skew 35.7 ps at most, setup +1.4 ps at SS, hold +2.0 ps at FF. The head has not been
 through a full run from a clean checkout, so release 1.1 is not made; its pending list now holds
-the two job target rows alone.
+the two job target rows alone. Since then the routed threshold-swap repair aims at setup +8 ps at
+SS and hold +3 ps at FF rather than zero (design review row 43), and the project checks in
+`make signoff` all run even when one fails (R16's full-load miss had left the four-state and
+shift IR checks unrun). Run R17, `make signoff` from a clean checkout of commit 3a93dd0, is under
+way.
 
 ## Releases
 
