@@ -480,7 +480,9 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       extraction and the sign-off's.
     - Trial on the routed trial database of row 42 (stage scripts of the head, R16's ECO input
       state): setup at SS +1.4 to +17.0 ps with 16 cells swapped, SLVT share 7.75% unchanged
-      to two places; hold at FF +2.0 to +3.6 ps with one swap. Covering run: R17
+      to two places; hold at FF +2.0 to +3.6 ps with one swap. The sign-off command's slack
+      and parasitics checks on that trial's final layout (a partial run) read setup +17.0 ps
+      and hold +3.6 ps. Covering run: R17
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two
