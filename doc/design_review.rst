@@ -483,6 +483,23 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       to two places; hold at FF +2.0 to +3.6 ps with one swap. The sign-off command's slack
       and parasitics checks on that trial's final layout (a partial run) read setup +17.0 ps
       and hold +3.6 ps. Covering run: R17
+   * - 44
+    - The clock group's power (R16: 2.23 mW at SS, target 1.75) includes the tree builder's
+      dummy loads: 612 inverters (``clkload*``, INVx1 to CKINVDCx16) that it hangs on leaf nets
+      to even out their loads. On R16's final layout they carry 1,125 fF of the clock nets'
+      9,452 fF (pin and wire capacitance at SS, upper values, extracted), 12%, and they switch
+      with the clock.
+    - moderate
+    - Tried at the tree stage: the builder without dummy loads (``-dont_use_dummy_load``), on
+      R17's scan-stitched placement with R17's stage scripts. Not taken into the flow yet: see
+      the next column.
+    - Tree stage, placement estimates at SS, the same script for both (``report_power`` with
+      the tool's default activity, and ``scripts/clock_tree_figures.tcl``): clock group 1.12 to
+      1.01 mW (-10%), cell area 6,534.9 to 6,465.5 um2, 50,660 to 50,039 instances, register
+      arrivals mean 537.0 to 533.0 ps and latest 611.1 to 613.7 ps, worst clock pin slew 61.5 to
+      61.1 ps. The saving alone does not reach the target, and bank 1's least SRAM clock lead at
+      FF fell from 50.5 to 43.0 ps on the estimate (floor 45 ps), so the SRAM tap choice needs
+      another look before it is routed. No routed run
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two
