@@ -90,6 +90,48 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   }
 }
 
+# The hold of the scan inputs' paths to their chains' first registers, also 30 ps tighter for
+# repair than sign-off times it. Each scan input's budget counts from the register nearest its
+# clock's mean arrival, and since the chains follow the tree's leaves a chain may start on a
+# register that a late leaf clocks. In run R17 the only hold misses at FF on the routed layout
+# were four of these paths in the functional budgets (scan_in[2] -20.9 ps, scan_in[3] -14.4,
+# scan_in[0] -9.0, scan_in[9] -0.8, flow extraction), after repair to 7 ps on the global
+# routes: scan_in[2] read -4.3 ps there once the repair was legalised, and 16.6 ps less once
+# routed, where the budget's reference register, behind the seven BUFx2 pads of the request
+# stage's early group, is clocked 18 ps earlier than the estimate had it. The threshold swaps
+# of the routed repair cannot slow these paths, whose cells are all of the slowest threshold
+# already. Only the hold bound changes; the setup budgets stay as sign-off has them.
+set scan_hold_tightening 30
+set core_scan_inputs {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[8\]" && [get_full_name $port] ne "scan_in[8]"} {
+    lappend core_scan_inputs $port
+  }
+}
+set_input_delay {*}[at_mean_arrival core_clk] -add_delay -min -$scan_hold_tightening \
+  $core_scan_inputs
+set_input_delay {*}[at_mean_arrival ring_clk] -add_delay -min -$scan_hold_tightening \
+  [get_ports {scan_in[8]}]
+# The same on each group's shift clock and, once the tree stands, its capture clock (scan_in[8]
+# has its bound on group 2's clocks above).
+for {set group 0} {$group < 4} {incr group} {
+  set group_inputs {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set bit [expr {4 * $group + $chain}]
+    if {$bit != 8} {
+      lappend group_inputs [get_ports "scan_in\[$bit\]"]
+    }
+  }
+  set group_clocks [list shift_clk$group]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend group_clocks capture_clk$group
+  }
+  foreach test_clock $group_clocks {
+    set_input_delay {*}[at_mean_arrival $test_clock] -add_delay -min -$scan_hold_tightening \
+      $group_inputs
+  }
+}
+
 # test_mode is static. It changes only while the tester holds every clock, so its paths need
 # no timing.
 set_false_path -from [get_ports test_mode]

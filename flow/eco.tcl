@@ -10,9 +10,9 @@ source $::env(FLOW_DIR)/settings.tcl
 load_built_stage $eco_input $eco_corner
 set block [ord::get_db_block]
 
-# The flow SDC bounds the ring inputs' hold in the test modes 30 ps tighter than sign-off does,
-# and the ECO keeps that bound: its figures for those paths are 30 ps below sign-off's, and what it
-# repairs there keeps the margin. (A second input delay on the same clock and reference does not
+# The flow SDC bounds the hold of the ring inputs in the test modes, and of the scan inputs in
+# every mode, 30 ps tighter than sign-off does, and the ECO keeps that bound: its figures for
+# those paths are 30 ps below sign-off's, and what it repairs there keeps the margin. (A second input delay on the same clock and reference does not
 # replace the first, and the sign-off command's SDC helpers refuse to unset one with a reference
 # pin, so the bound can't be relaxed here.)
 
