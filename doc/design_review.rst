@@ -482,7 +482,9 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       state): setup at SS +1.4 to +17.0 ps with 16 cells swapped, SLVT share 7.75% unchanged
       to two places; hold at FF +2.0 to +3.6 ps with one swap. The sign-off command's slack
       and parasitics checks on that trial's final layout (a partial run) read setup +17.0 ps
-      and hold +3.6 ps. Covering run: R17
+      and hold +3.6 ps. R17, from a clean checkout: routed setup at SS +18.1 ps without a swap
+      (sign-off +18.1 ps); at FF six hold swaps, and the worst hold path, a scan input's, has no
+      slower cell left (row 45)
    * - 44
     - The clock group's power (R16: 2.23 mW at SS, target 1.75) includes the tree builder's
       dummy loads: 612 inverters (``clkload*``, INVx1 to CKINVDCx16) that it hangs on leaf nets
@@ -500,6 +502,23 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       61.1 ps. The saving alone does not reach the target, and bank 1's least SRAM clock lead at
       FF fell from 50.5 to 43.0 ps on the estimate (floor 45 ps), so the SRAM tap choice needs
       another look before it is routed. No routed run
+   * - 45
+    - In R17 the flow's routed hold at FF ended at -20.9 ps on four paths from scan inputs to
+      their chains' first registers (``scan_in[2]`` to ``u_bank0.access_tag[27]_reg/SI``
+      worst), all through BUFx2 cells of the slowest threshold, so the routed swaps could not
+      repair them. The FF hold stage on the global routes had repaired them to its 7 ps margin,
+      its legalisation left -4.3 ps, and routing took 16.6 ps more, as the budget's reference
+      register (behind the request stage group's seven BUFx2 pads) is clocked 18 ps earlier
+      once routed. Sign-off's functional mode, whose reference register lies 22 ps later at FF,
+      read the worst at +1.0 ps: a pass, under the job's floor of +1.9 ps.
+    - moderate
+    - The flow SDC bounds the hold of every scan input 30 ps tighter than sign-off, on the
+      functional budgets (``core_clk``, and ``ring_clk`` for ``scan_in[8]``) and on each group's
+      shift and capture clocks, as it has bounded the ring inputs since row 34. The setup
+      budgets are unchanged.
+    - On R17's global route database (placement estimates at FF) the flow's worst hold falls
+      from +2.1 to -27.9 ps with the bound, on the scan input paths alone. In R18 the FF repair
+      after the tree placed 106.3 um2 of hold buffers (R17: 103.8). Covering run: R18, under way
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -12,7 +12,7 @@ from the built files of the run named with each.
 
 .. generated: outline
 
-The die of the routed block is 240.19 x 151.20 um (36,317 um2), with a core of 235.87 x 146.88 um and the origin at the lower left corner (run R14).
+The die of the routed block is 240.19 x 151.20 um (36,317 um2), with a core of 235.87 x 146.88 um and the origin at the lower left corner (run R17).
 
 .. end generated: outline
 
@@ -48,7 +48,7 @@ port, not to the registers.
 
 .. generated: insertion
 
-.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R14)
+.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R17)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -57,17 +57,17 @@ port, not to the registers.
      - TT
      - FF
    * - ``core_clk``
-     - 418 to 685 ps
-     - 302 to 486 ps
-     - 233 to 372 ps
+     - 353 to 590 ps
+     - 255 to 425 ps
+     - 198 to 330 ps
    * - ``ring_clk``
-     - 104 to 114 ps
-     - 74 to 81 ps
-     - 57 to 62 ps
+     - 96 to 121 ps
+     - 68 to 85 ps
+     - 52 to 65 ps
    * - ``test_clk``
-     - 58 to 61 ps
-     - 42 to 44 ps
-     - 32 to 34 ps
+     - 52 to 69 ps
+     - 37 to 49 ps
+     - 28 to 38 ps
 
 .. end generated: insertion
 
@@ -200,7 +200,7 @@ count and chains.
 
 .. generated: chains
 
-.. list-table:: Chains and shift groups (run R14)
+.. list-table:: Chains and shift groups (run R17)
    :header-rows: 1
    :widths: 12 20 20 24 24
 
@@ -240,7 +240,7 @@ has no pins.
 
 .. generated: pins
 
-.. list-table:: Pins by interface (run R14; positions in um from the lower left corner)
+.. list-table:: Pins by interface (run R17; positions in um from the lower left corner)
    :header-rows: 1
    :widths: 22 34 10 10 24
 
@@ -313,7 +313,7 @@ add. The limit is 2.4% at the workload's power and 3% at 1.25 times it.
 
 .. generated: drop
 
-.. list-table:: Static drop at SS, extracted, from the bump sites (run R14)
+.. list-table:: Static drop at SS, extracted, from the bump sites (run R17)
    :header-rows: 1
    :widths: 28 16 14 14 14 14
 
@@ -324,19 +324,19 @@ add. The limit is 2.4% at the workload's power and 3% at 1.25 times it.
      - VDD at 1.25 times
      - VSS at 1.25 times
    * - Functional, full rate
-     - 43.10 mW
+     - 42.40 mW
      - 0.83% (5.2 mV)
      - 0.67% (4.2 mV)
      - 1.04%
      - 0.84%
    * - Shift
-     - 6.01 mW
-     - 0.16% (1.0 mV)
+     - 5.91 mW
      - 0.15% (1.0 mV)
-     - 0.20%
+     - 0.15% (1.0 mV)
+     - 0.19%
      - 0.19%
    * - Capture
-     - 6.48 mW
+     - 6.37 mW
      - 0.16% (1.0 mV)
      - 0.16% (1.0 mV)
      - 0.20%
@@ -349,7 +349,7 @@ linear in the load currents.
 
 .. generated: power
 
-Power at SS, with the activity of each case (run R14):
+Power at SS, with the activity of each case (run R17):
 
 .. list-table::
    :header-rows: 1
@@ -360,20 +360,20 @@ Power at SS, with the activity of each case (run R14):
      - Total
      - Of it, macros
    * - Functional, full rate
-     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 178740 pins annotated
-     - 43.10 mW
+     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 170774 pins annotated
+     - 42.40 mW
      - 31.90 mW
    * - Functional, idle
-     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 178740 pins annotated
-     - 3.01 mW
+     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 170774 pins annotated
+     - 2.82 mW
      - 1.55 mW (leakage)
    * - Shift
      - Random data, 0.5 toggles per shift_clk0 cycle (10000 ps) at 7802 flop outputs
-     - 6.01 mW
+     - 5.91 mW
      - 1.77 mW
    * - Capture
      - Random data, 0.5 toggles per capture_clk0 cycle (10000 ps) at 7817 flop outputs
-     - 6.48 mW
+     - 6.37 mW
      - 2.06 mW
 
 .. end generated: power
@@ -400,7 +400,7 @@ express. The model gives them a setup against the clock pin that includes the in
 
 .. generated: model_check
 
-.. list-table:: Model check (run R14)
+.. list-table:: Model check (run R17)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -414,7 +414,7 @@ express. The model gives them a setup against the clock pin that includes the in
      - 4 (asynchronous inputs)
    * - TT
      - 310
-     - 0.00 ps (PASS)
+     - 0.01 ps (PASS)
      - 4
    * - FF
      - 310
@@ -459,16 +459,16 @@ running any stage of the flow. ``make reports`` writes the timing, power and dro
 Weaknesses and open items
 -------------------------
 
-* These notes describe release 1.0, the layout of run R14. Run R15, which rebuilds the clock
-  tree and the scan chains for release 1.1, is not signed off (clock slew at TT and functional
-  hold at FF), so its insertion delays and models are not released; see the run records.
-* The block is signed off: the full sign-off run of R14, from a clean checkout, gives SIGNOFF
+* These notes describe release 1.1, the layout of run R17 (commit 3a93dd0). Release 1.0 is the
+  layout of run R14; its insertion at SS was 418 to 685 ps for ``core_clk``, and a chip that
+  balanced its tree to release 1.0 must balance it again to the table above (353 to 590 ps).
+* The block is signed off: the full sign-off run of R17, from a clean checkout, gives SIGNOFF
   PASS in the functional, shift and capture modes at SS, TT and FF, with nothing pending. The
   table below is the project's own reports, which choose a port budget's reference register
   with one corner loaded, while sign-off chooses it with three, so their hold figures at ports
-  differ by up to about 10 ps (shift at SS: +23.0 ps here, +15.7 ps in sign-off, both at a ring
-  input). The least hold margin is small: +1.9 ps at FF in the functional mode (``scan_in[15]``
-  to a scan input, in sign-off and in these reports alike).
+  may differ by a few picoseconds. The least hold margin is small: +1.0 ps at FF in the
+  functional mode (``scan_in[2]`` to the first register of its chain, in sign-off and in these
+  reports alike), under release 1.0's +1.9 ps.
 * The timing models cover the functional mode only. Shift and capture are timed by the block's own
   constraints on the final netlist.
 * The models are nominal, so the chip must apply its own derates to the block's arcs.
@@ -480,7 +480,7 @@ Weaknesses and open items
 
 .. generated: slack
 
-.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R14)
+.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R17)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -489,28 +489,28 @@ Weaknesses and open items
      - TT
      - FF
    * - func setup
-     - +5.9 ps
-     - +193.0 ps
-     - +260.5 ps
+     - +18.1 ps
+     - +182.1 ps
+     - +241.2 ps
    * - func hold
-     - +16.7 ps
-     - +9.3 ps
-     - +1.9 ps
+     - +5.7 ps
+     - +6.9 ps
+     - +1.0 ps
    * - shift setup
-     - +986.6 ps
+     - +986.7 ps
      - +1,013.4 ps
-     - +1,028.1 ps
+     - +1,028.3 ps
    * - shift hold
-     - +23.0 ps
-     - +9.3 ps
-     - +4.6 ps
+     - +34.9 ps
+     - +19.5 ps
+     - +9.9 ps
    * - capture setup
-     - +986.6 ps
+     - +986.7 ps
      - +1,013.4 ps
-     - +1,028.1 ps
+     - +1,028.3 ps
    * - capture hold
-     - +15.7 ps
-     - +7.3 ps
-     - +4.9 ps
+     - +6.8 ps
+     - +7.6 ps
+     - +2.0 ps
 
 .. end generated: slack

@@ -162,3 +162,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - router 0 violations
      - 52,648 instances, 52.2%; hold buffers 2.03% of cell area; cell area 6,682.9 um2
+   * - :doc:`r17_release_1_1_signoff_pass`
+     - 3a93dd0 from a clean checkout
+     - full sign-off: SIGNOFF PASS (28 checks); job targets missed: clock power, insertion, full load, hold floor at FF
+     - +18.1 (func, SS)
+     - 0 in every mode
+     - +0.96 at FF (func)
+     - 0
+     - router 0 violations
+     - 52,639 instances, 52.2%; hold buffers 2.02% of cell area; cell area 6,685.6 um2
