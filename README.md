@@ -7,7 +7,7 @@ to the host bridge as host atomics. It accepts one request and issues one flush 
 937.5 MHz in ASAP7, as one flat block of about 48,000 placed instances and twelve fakeram macros, with
 full scan on four staggered shift clocks, clock gating and memory BIST.
 
-![Routed block, signal wiring without the supply mesh, run R14 (release 1.0)](runs/img/r14_routed.png)
+![Routed block, signal wiring without the supply mesh, run R17 (release 1.1)](runs/img/r17_routed.png)
 
 The specification is in [doc/](doc/index.rst): the [plan](doc/plan.rst), the
 [interface](doc/interface.rst), the [protocol models](doc/models.rst), the
@@ -16,54 +16,52 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.0 is signed off.** [Run R14](runs/r14_clean_run_signoff_pass.rst) is `make signoff`
-from a clean checkout of commit 72234f5, with nothing seeded: its verdict is **SIGNOFF PASS**
-(28 checks passed, nothing pending) in the functional, shift and capture modes at SS, TT and FF,
-and every project check of that release passes on the same layout. The release run on the same
-build, `signoff run signoff/delano_amc.toml --release`, ends with **SIGNOFF PASS** (29 checks, the
-record check included). The table below gives release 1.0's figures, all from R14; the build
-inputs are those of commit d2ad58c.
+**Release 1.1 is signed off.** [Run R17](runs/r17_release_1_1_signoff_pass.rst) is `make
+signoff` from a clean checkout of commit 3a93dd0, with nothing seeded: its verdict is **SIGNOFF
+PASS** (28 checks passed, nothing pending) in the functional, shift and capture modes at SS, TT
+and FF. The release run on the same build, `signoff run signoff/delano_amc.toml --release`, with
+`runs/signoff.csv` as R17's `--record` wrote it (committed in b0ed4d3), ends with:
 
-**Release 1.1 is not signed off.** It recovers the power and area that the clock network and
-the hold repair spend, on the same function, outline and targets (design review rows 35 to 42):
-the scan chains are reordered along the clock leaves after the tree, the hold repair margin is
-set per path class, the tree builder no longer pads its trunk, its root buffer sits at the clock
-pin, the leaf buffers are sized to their loads, the early branches are padded where they part,
-and hold at FF, setup at SS and slew are repaired once more on the global routes.
-[Run R16](runs/r16_release_1_1_routed_hold_and_slew.rst), `make signoff` from a clean checkout of
-commit 47d9ccd, routed the block with no violation and meets hold at every corner in every mode
-(+1.96 ps at FF) and the data pin slew limit, with hold buffers at 2.03% of cell area (1.0:
-6.30%) and the clock group at 2.23 mW (1.0: 2.91), but it fails sign-off: **SIGNOFF FAIL**
-(25 checks passed; `slack` and `electrical` fail only on their stale pending rows, removed
-since; `clocks` open). Two items remain in `clocks`: 21 clock pins reach 93.5 ps of slew at TT
-(limit 60) behind two BUFx2 leaf drivers and three BUFx2 pads, and
-`reg_read_data[8]_reg` arrives 70.4 ps after the `core_clk` mean at SS (limit 53.4). The job
-targets below give R16's figures. Release 1.0 remains the signed-off release.
+    SIGNOFF PASS delano_amc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The flow at the head of main also judges each clock leaf buffer by the worst slew on its net and
-estimates the wires again after sizing, and speeds the own clock path of a port register that
-arrives more than 30 ps after the `core_clk` mean (see the R16 record, "After R16"). A routed
-trial of both from R16's FF hold repair on (R16 record, "Routed trial") passes sign-off's
-`clocks`, `electrical` and `slack` checks in a partial run: worst clock pin slew 40.2 ps at TT,
-port skew 35.7 ps at most, setup +1.4 ps at SS, hold +2.0 ps at FF. The head has not been
-through a full run from a clean checkout, so release 1.1 is not made; its pending list now holds
-the two job target rows alone. Since then the routed threshold-swap repair aims at setup +8 ps at
-SS and hold +3 ps at FF rather than zero (design review row 43), and the project checks in
-`make signoff` all run even when one fails (R16's full-load miss had left the four-state and
-shift IR checks unrun). Run R17, `make signoff` from a clean checkout of commit 3a93dd0, is under
-way.
+Release 1.1 recovers the power and area that the clock network and the hold repair spend, on the
+same function, outline and targets (design review rows 35 to 43): the scan chains are reordered
+along the clock leaves after the tree, the hold repair margin is set per path class, the tree
+builder no longer pads its trunk, its root buffer sits at the clock pin, the leaf buffers are
+sized to their loads by the worst slew on their nets, the early branches are padded where they
+part, late port registers get faster cells on their own clock path, hold at FF, setup at SS and
+slew are repaired once more on the global routes, and the routed threshold swaps aim past zero.
+Against release 1.0 (R14): hold buffers 2.02% of cell area (6.30%), clock group 2.27 mW (2.91),
+standard-cell full load 10.600 mW (11.300), `core_clk` insertion 590.0 ps at SS (685), setup
++18.1 ps at SS (+5.9), hold +0.96 ps at FF (+1.9). Three job targets are met and four missed
+(table below): the clock group power, the full load, the insertion and the hold floor at FF. The
+project's own checks all pass on the same layout apart from the job target and full-load checks
+that judge those four.
+
+Since R17 the flow SDC bounds the scan inputs' hold 30 ps tighter for repair (design review
+row 45), aimed at the hold floor: R17's least hold margin, +0.96 ps at FF, is a scan input's
+path to the first register of its chain. Run R18, `make signoff` from a clean checkout of commit
+86b86d3, is under way; its figures are not in this README yet.
+
+**Release 1.0** stays signed off and buildable: [run R14](runs/r14_clean_run_signoff_pass.rst),
+`make signoff` from a clean checkout of commit 72234f5 (build inputs of d2ad58c), SIGNOFF PASS,
+and the release run on the same build SIGNOFF PASS (29 checks). Its figures are in the table
+"Release 1.0 figures" below.
 
 ## Releases
 
 | Release | Commit | Run | Verdict | Clock group power | Full load | Hold buffers | core_clk insertion at SS | Least setup at SS, hold at FF |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 7f7a61f (build inputs of d2ad58c) | R14 | SIGNOFF PASS, 29 checks with the record | 2.91 mW | 11.300 mW | 6.30% | 685 ps | +5.9 ps, +1.9 ps |
-| 1.1 (not released) | 6c9fc8f (R15's build inputs) | R15 | SIGNOFF FAIL: slack (hold), clocks (slew, port skew), electrical (slew) | 2.25 mW | 10.500 mW | 1.73% | 595 ps | +2.6 ps, -10.5 ps |
-| 1.1 (not released) | 47d9ccd | R16 | SIGNOFF FAIL: clocks (slew at TT, port skew), and two stale pending rows | 2.23 mW | 10.500 mW | 2.03% | 630.6 ps | +2.9 ps, +2.0 ps |
+| 1.1 | 3a93dd0 | R17 | SIGNOFF PASS, 29 checks with the record | 2.27 mW | 10.600 mW | 2.02% | 590.0 ps | +18.1 ps, +0.96 ps |
+
+Runs of the 1.1 work that were not released: R15 (commit 6c9fc8f's build inputs; SIGNOFF FAIL on
+hold, clock slew and port skew, data pin slew) and R16 (47d9ccd; SIGNOFF FAIL on clock slew at
+TT and port skew), both recorded under [runs/](runs/index.rst).
 
 Release 1.0 is rebuilt from its commit: `git checkout 7f7a61f`, then `make signoff` in a clean
 checkout (`build/` empty). Its build inputs are those of commit d2ad58c, and the commits between
-change documents and records only.
+change documents and records only. Release 1.1 is rebuilt the same way from commit 3a93dd0.
 
 ### Job targets of release 1.1
 
@@ -71,28 +69,36 @@ These are the project's own measurements on the final layout, which `make signof
 the other project checks and judges (`scripts/job_targets.py`, `scripts/idle_power.py`,
 `scripts/layout_figures.tcl`).
 
-| Target | Limit | Release 1.0 (R14) | Release 1.1 |
+| Target | Limit | Release 1.0 (R14) | Release 1.1 (R17) |
 |---|---|---|---|
-| Clock group power, func full-rate report at SS | at most 1.75 mW | 2.91 mW | missed: 2.23 mW (internal 1.04, switching 1.17), R16 |
-| Standard-cell full load, idle check's busy window | at most 9.9 mW | 11.300 mW | missed: 10.500 mW, R16 |
-| Hold buffers | at most 3.0% of cell area | 6.30% (6,123 instances) | met: 2.03% (1,859 instances, 135.5 of 6,682.9 um2), R16 |
-| `core_clk` insertion at SS to the latest register (SS timing model) | at most 450 ps | 685 ps | missed: 630.6 ps, R16 (R15: 595 ps) |
-| Idle power | at most 15% of full load | 13.1% (1.480 of 11.300 mW) | met: 12.3% (1.290 of 10.500 mW), R16 |
-| Least setup margin at SS, every mode | no lower than +6.0 ps | +5.9 ps (func) | missed: +2.9 ps (func), R16 |
-| Least hold margin at FF, every mode | no lower than +1.9 ps | +1.9 ps (func) | met: +2.0 ps (func and capture), R16 |
+| Clock group power, func full-rate report at SS | at most 1.75 mW | 2.91 mW | missed: 2.27 mW (internal 1.08, switching 1.17; R16: 2.23) |
+| Standard-cell full load, idle check's busy window | at most 9.9 mW | 11.300 mW | missed: 10.600 mW (R16: 10.500) |
+| Hold buffers | at most 3.0% of cell area | 6.30% (6,123 instances) | met: 2.02% (1,851 instances, 135.0 of 6,685.6 um2) |
+| `core_clk` insertion at SS to the latest register (SS timing model) | at most 450 ps | 685 ps | missed: 590.0 ps (R15: 595, R16: 630.6) |
+| Idle power | at most 15% of full load | 13.1% (1.480 of 11.300 mW) | met: 12.2% (1.290 of 10.600 mW) |
+| Least setup margin at SS, every mode | no lower than +6.0 ps | +5.9 ps (func) | met: +18.1 ps (func) |
+| Least hold margin at FF, every mode | no lower than +1.9 ps | +1.9 ps (func) | missed: +1.0 ps (func; sign-off +0.96), +2.0 (capture), +9.9 (shift); R16: +2.0 |
 
-Three tree structures were tried for the insertion and power targets, each judged at the tree
-stage on R14's placement (R15 record, tree trials): the builder without its trunk padding
-(latest register 649 ps at the tree stage), with its root at the pin and the early branches
-padded below (603 ps), and with the leaf buffers sized (610 ps, R15). What limits insertion is
-the depth of the gated levels: pin, trunk, group mux, root gate, three buffer levels, leaf gate
-and two or three more levels, about 45 ps each at SS, and the padding that brings every other
-branch up to the mean. In R16 the latest register came at 630.6 ps, behind the ten BUFx2 pads of
-group mux 1's branch. The clock group's power in R16 is 1.04 mW internal and 1.17 mW switching:
-the sizing took the internal part from 1.70 mW (1.0) down, but the switching part, which the
-register clock pins and the clock wires carry, stayed where 1.0 had it (1.18 mW), so the
-1.75 mW target needs fewer clock pins toggling (wider clock gating) or shorter clock wires, not
-smaller buffers alone.
+What limits each missed target, and what was tried:
+
+- Insertion and clock group power. Three tree structures were judged at the tree stage on R14's
+  placement (R15 record, tree trials): the builder without its trunk padding (latest register
+  649 ps at the tree stage), with its root at the pin and the early branches padded below
+  (603 ps), and with the leaf buffers sized (610 ps, R15); R16 and R17 added sizing by net slew.
+  What limits insertion is the depth of the gated levels: pin, trunk, group mux, root gate,
+  three buffer levels, leaf gate and two or three more levels, about 45 ps each at SS, and the
+  padding that brings every other branch up to the mean. The clock group's switching part, which
+  the register clock pins and the clock wires carry, has stayed at 1.17 to 1.18 mW since 1.0
+  while sizing took the internal part from 1.70 to 1.08 mW, so the 1.75 mW target needs fewer
+  clock pins toggling (wider clock gating) or shorter clock wires, not smaller buffers alone. A
+  fourth attempt, the tree builder without its 612 dummy loads (12% of the routed clock net
+  capacitance in R16), took the clock group from 1.12 to 1.01 mW at the tree stage on R17's
+  placement (design review row 44), not enough for the target alone, and it moved bank 1's SRAM
+  clock lead at FF to 43.0 ps on the estimate (floor 45 ps); it is not in the flow.
+- Full load: the clock group is about a fifth of it; it follows the clock power above.
+- Hold floor at FF: in R17 the least margin is a scan input's path to its chain's first
+  register, whose cells are all of the slowest threshold, so the routed swaps cannot slow it;
+  the flow now bounds those paths 30 ps tighter (row 45), and R18 is its full run.
 
 ### Release 1.0 figures
 
@@ -141,6 +147,30 @@ port budget's reference register with one corner loaded and sign-off with three,
 figures at ports differ by up to about 10 ps (R14: +23.0 against +15.7 ps in shift at SS); the
 fakeram macros have a typical view only and are empty cells in the GDS.
 
+## Release 1.1
+
+Release 1.1 is the layout that run R17 built from a clean checkout of commit 3a93dd0. Its full
+sign-off run gives SIGNOFF PASS (28 checks), and the release run on the same build, with
+`runs/signoff.csv` from R17, ends with:
+
+    SIGNOFF PASS delano_amc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures (R17 sign-off and project checks): setup +18.1 ps at SS, +182.1 at TT, +241.2 at FF
+(func); hold +0.96 ps at FF (func), shift +9.9 and capture +2.0 at FF; clock pin slew 42.7 ps at
+TT; port skew 35.7 ps; static IR drop 0.73%; shift IR drop 0.15% per rail; utilisation 52.2%;
+SLVT 7.8% (3,687 of 47,284 cells); 52,639 instances; 16 chains of 480 to 498 flops (3.8%), one
+lockup latch, scan shift with capture and back passing; four-state after reset passing; hand-off
+models within 3.0 ps of the block at SS, TT and FF (310 figures a corner); idle 12.2% of full
+load; sustained rate 998.8 requests and 998.5 flushes per 1,000 cycles.
+
+The views, reports and documents are those listed for release 1.0 below, built from R17's
+layout; the [integration notes](doc/integration.rst) carry R17's figures, and the chip team must
+balance its tree again to the new insertion delays (`core_clk` 353 to 590 ps at SS; 1.0: 418 to
+685 ps). Open in the release: the four missed job targets above, which stay on the project's
+pending list (`signoff/pending`, rows `job_targets` and `job_idle_power`) with their best
+figures; the least hold margin, +0.96 ps at FF, is under release 1.0's +1.9 ps; the weaknesses
+listed for release 1.0 below still hold, with insertion now 590 ps at SS.
+
 ## Release 1.0
 
 Release 1.0 is the layout that run R14 built from a clean checkout of commit 72234f5 (build
@@ -177,6 +207,7 @@ nothing, an illegal macro or an unconnected supply), `signoff run --early` on th
 and the floorplan check. Other targets: `make bench` (the twelve bench runs), `make place`,
 `make model` (the Murphi protocol models, outside CI), `make signoff` (everything to GDS, the full
 sign-off run and the project's own checks side by side, the release 1.1 job targets among them;
+every project check runs even when another fails, and the target fails if any does;
 `make checks-cases` shows each project check failing on a bad input; `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`; the routed ECO swaps cell thresholds only, which needs no routing, unless `ECO_REPAIR=1`, which buffers and routes again), `make handoff`
 (views and the model check; `make handoff-cases` shows the check failing on a bad model),
