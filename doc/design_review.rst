@@ -518,7 +518,24 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       budgets are unchanged.
     - On R17's global route database (placement estimates at FF) the flow's worst hold falls
       from +2.1 to -27.9 ps with the bound, on the scan input paths alone. In R18 the FF repair
-      after the tree placed 106.3 um2 of hold buffers (R17: 103.8). Covering run: R18, under way
+      after the tree placed 106.3 um2 of hold buffers (R17: 103.8). R18, from a clean checkout:
+      in the flow's view, 30 ps tighter than sign-off's, the scan input paths read -4.6 to
+      +4.3 ps at FF once routed, and they are no longer the least hold margin of the project's
+      functional report, which is now a register-to-scan-input hop (row 46)
+   * - 46
+    - In R18 the least hold margin at FF is +1.0 ps in the functional and capture modes (job
+      floor +1.9 ps), on the scan hop from ``u_bank3.u_flush_buffer.entry[0][90]_reg`` to
+      ``u_bank3.merge_first_value[7]_reg/SI``: launch under leaf gate ``_74072_``, capture
+      under bank 3's late gate ``_74090_`` (42 ps from clock to gated clock at FF), 26.5 ps of
+      reconvergence credit. The FF hold stage on the global routes read it at +9.9 ps, over its
+      7 ps margin for scan inputs; once routed it lost 8.9 ps, more than the 6.9 ps worst drop
+      measured on R15 that set the margin. Its two hold buffers are BUFx2 of the slowest
+      threshold, so the routed swaps cannot slow it.
+    - moderate
+    - Open. The next step is the scan input margin of the FF hold stage on the global routes
+      (``flow/grt_hold.tcl``) raised from 7 to about 12 ps, from R18's measured 8.9 ps drop, and
+      the share of hold buffers that it costs measured at global route before routing.
+    - No run yet
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two
