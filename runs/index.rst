@@ -171,3 +171,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - router 0 violations
      - 52,639 instances, 52.2%; hold buffers 2.02% of cell area; cell area 6,685.6 um2
+   * - :doc:`r18_scan_input_hold_bound`
+     - 86b86d3 from a clean checkout
+     - full sign-off: SIGNOFF PASS (28 checks); not released; job targets missed: clock power, insertion, full load, hold floor at FF
+     - +20.0 (func, SS)
+     - 0 in every mode
+     - +1.04 at FF (every mode)
+     - 0
+     - router 0 violations
+     - 52,701 instances, 52.2%; hold buffers 2.07% of cell area; cell area 6,691.0 um2

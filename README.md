@@ -40,8 +40,13 @@ that judge those four.
 
 Since R17 the flow SDC bounds the scan inputs' hold 30 ps tighter for repair (design review
 row 45), aimed at the hold floor: R17's least hold margin, +0.96 ps at FF, is a scan input's
-path to the first register of its chain. Run R18, `make signoff` from a clean checkout of commit
-86b86d3, is under way; its figures are not in this README yet.
+path to the first register of its chain. [Run R18](runs/r18_scan_input_hold_bound.rst), `make
+signoff` from a clean checkout of commit 86b86d3, gives SIGNOFF PASS (28 checks) with setup
++20.0 ps at SS and hold +1.04 ps at FF: the scan inputs are off the least margin, which is now a
+register-to-scan-input hop behind bank 3's late clock gate that lost 8.9 ps from global route to
+extraction (row 46, open: the next step is a larger scan input margin in the FF hold stage on
+the global routes). R18 is not released; release 1.1 is R17's layout, and the head of main
+(the flow SDC of 86b86d3) builds R18's.
 
 **Release 1.0** stays signed off and buildable: [run R14](runs/r14_clean_run_signoff_pass.rst),
 `make signoff` from a clean checkout of commit 72234f5 (build inputs of d2ad58c), SIGNOFF PASS,
@@ -96,9 +101,13 @@ What limits each missed target, and what was tried:
   placement (design review row 44), not enough for the target alone, and it moved bank 1's SRAM
   clock lead at FF to 43.0 ps on the estimate (floor 45 ps); it is not in the flow.
 - Full load: the clock group is about a fifth of it; it follows the clock power above.
-- Hold floor at FF: in R17 the least margin is a scan input's path to its chain's first
-  register, whose cells are all of the slowest threshold, so the routed swaps cannot slow it;
-  the flow now bounds those paths 30 ps tighter (row 45), and R18 is its full run.
+- Hold floor at FF: three attempts. R16's FF hold stage on the global routes met it (+2.0 ps);
+  R17's routed swaps aimed at +3 ps could not slow its least path, a scan input's path to its
+  chain's first register whose cells are all of the slowest threshold (+0.96 ps); R18 bounds
+  those paths 30 ps tighter (row 45), and its least margin, +1.04 ps, moved to a
+  register-to-scan-input hop behind bank 3's late gate that lost 8.9 ps from global route to
+  extraction (row 46). What limits it is the routed change of that gated subtree's clock against
+  the 7 ps scan input margin of the FF hold stage.
 
 ### Release 1.0 figures
 
