@@ -536,6 +536,50 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       (``flow/grt_hold.tcl``) raised from 7 to about 12 ps, from R18's measured 8.9 ps drop, and
       the share of hold buffers that it costs measured at global route before routing.
     - No run yet
+   * - 47
+    - A read of this node, header at ring edge 0, then a frame for another node at edges 4 and 5
+      (header 0x3023), which breaks the spacing rule. The node forwarded the header after edge
+      4, the reply header started after edge 5 and held the data word back, so the next node
+      took the reply header as the frame's data word and the reply's data word as a header.
+    - serious
+    - The node counts an acknowledge one edge after its synchroniser, so it knows the reply
+      header a cycle ahead and holds back a header whose data word would meet the reply. The
+      synchroniser's first stage feeds nothing else. Normal replies leave a cycle later, the
+      latest reply (at the time-out) is unchanged, and an acknowledge counts within 8
+      ``ring_clk`` cycles of the data word (9 before).
+    - Bench run ``ring``: a read of ``ID`` and a frame for another node at every offset of the
+      16-cycle window
+   * - 48
+    - Both resets low from power-up at their minimum lengths, the ring node in a state about to
+      raise a write of 1 to ``CONTROL``. The core domain left reset and armed on the low
+      request at about 14 ns, the node raised the request at 19 ns, before its own reset acted
+      at its third ``ring_clk`` edge, and a BIST started. ``req_ready`` rose at cycle 3,643
+      instead of 269.
+    - serious
+    - The registers take ``ring_rst_n`` through an ``amc_reset_sync`` of their own and stay
+      unarmed from its fall until they have seen it high again. The node leaves reset with a
+      cancelled request, which the registers answer without an access.
+    - Bench run ``reset_all`` (both resets at their minimum lengths while a write waits in the
+      node), the stand-alone power-up bench with the node's state set, and the gate-level runs
+      from random starts
+   * - 49
+    - A write of 0x0002 to ``CONTROL`` whose request is in the registers' synchroniser when
+      ``core_clk`` stops. The node timed out, withdrew the request and sent the error reply, and
+      on resuming the registers acted on the sample taken before the stop and cleared the
+      counters. With a second frame arriving before the clock returned, they took its address
+      with the first frame's data.
+    - serious
+    - A timed-out request is no longer withdrawn. The node raises a cancel line and keeps the
+      request and the held access up until the registers answer, which they do without an
+      access when the cancel line is high at the answering edge. The held access is loaded only
+      at the edge that raises a request, the next request waits for the answer to a cancelled
+      one, and a ring reset leaves the held access alone. A write acts a cycle after the answer,
+      from one registered sample of the cancel line. A read answered in the cycle where the cancel line
+      rises may still load part of the read data and of a counter's holding register, after the
+      node has decided on an error reply.
+    - Bench run ``ring``: ``core_clk`` stopped one and two of its cycles after the request
+      rises, resumed after the error reply, alone and with a following frame during which it
+      resumes
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -49,7 +49,7 @@ Units
      - ``amc_ring_node``
      - ``u_ring_node``
      - Ring frames in the ``ring_clk`` domain. Forwards, and reaches the registers by a four-phase
-       handshake with held data.
+       handshake with held data and a cancel line.
    * - Registers
      - ``amc_regs``
      - ``u_regs``
@@ -246,7 +246,12 @@ Clocking
      - Group test clocks in capture, all on phase 0
 
 The core and ring domains meet only at the four-phase handshake between the ring node and the
-registers, through ``amc_sync`` on each control line with held data.
+registers, through ``amc_sync`` on the request and on the acknowledge. The held access (write bit,
+address, write data) and the node's cancel line are read by the registers at the edge that answers
+the synchronised request (a write acts at the edge after it). The held access is loaded at the
+edge that raises the request and stays until the registers have answered it. The ring reset also
+reaches the registers, through ``amc_reset_sync``, so that they serve nothing until the node has
+been reset.
 
 Shift groups
 ~~~~~~~~~~~~

@@ -3,14 +3,19 @@
 // The ring node holds address and data steady and raises reg_request. We answer
 // once the synchronised request is high by performing the access, loading the
 // read data and raising reg_acknowledge, and lower it again when the request has
-// fallen. Events are registered and the multi-bit ones counted in a second
-// stage, so each counter adds one small registered count in a cycle.
+// fallen. A cancelled request is answered without an access. Events are
+// registered and the multi-bit ones counted in a second stage, so each counter
+// adds one small registered count in a cycle.
 module amc_regs (
   input             clk,
   input             rst_n,
 
+  // ring reset port, for the handshake only
+  input             ring_rst_n,
+
   // handshake with the ring node
   input             reg_request,
+  input             reg_cancel,
   input             reg_write,
   input      [7:0]  reg_address,
   // no register has writable bits above bit 1
@@ -55,6 +60,13 @@ module amc_regs (
   localparam [15:0] ID_VALUE = 16'hDA01;
 
   wire request_sync;
+  wire ring_ready;
+
+  amc_reset_sync u_ring_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (ring_rst_n),
+    .reset_out_n (ring_ready)
+  );
 
   amc_sync #(
     .WIDTH (1)
@@ -67,6 +79,7 @@ module amc_regs (
 
   reg [1:0]  settle;
   reg        armed;
+  reg        write_access;
   reg        acknowledge;
   reg [15:0] read_data;
   reg        start_pulse;
@@ -95,9 +108,10 @@ module amc_regs (
   reg        parity_seen;
 
   // access decode
-  wire access = armed & request_sync & ~acknowledge;
+  wire take = request_sync & ~acknowledge;
+  wire access = take & armed & ~reg_cancel;
+  wire answer = take & (armed | reg_cancel);
   wire read_access = access & ~reg_write;
-  wire write_access = access & reg_write;
   wire write_control = write_access & (reg_address == ADDRESS_CONTROL);
   wire write_status = write_access & (reg_address == ADDRESS_STATUS);
   wire write_parity_count = write_access & (reg_address == ADDRESS_PARITY_COUNT);
@@ -145,7 +159,12 @@ module amc_regs (
 
   // Handshake. The synchroniser reads 0 for two cycles after a reset whatever
   // the request is, so we only arm on a low that it sampled after the reset.
-  // A request cut by our reset is then never answered a second time.
+  // A request cut by our reset is then never answered a second time. While the
+  // ring reset is low the node may still run from its power-up state, so we
+  // stay unarmed until the port has risen, by which time the node has raised
+  // its cancelled request. The cancel line is sampled with the held access at
+  // the edge that answers, never through the synchroniser, so a request sample
+  // kept over a stopped core_clk meets the cancel that came meanwhile.
   always @(posedge clk) begin
     if (!rst_n) begin
       settle <= 2'b00;
@@ -153,14 +172,28 @@ module amc_regs (
       acknowledge <= 1'b0;
     end else begin
       settle <= {settle[0], 1'b1};
-      if (settle[1] && !request_sync) begin
+      if (!ring_ready) begin
+        armed <= 1'b0;
+      end else if (settle[1] && !request_sync) begin
         armed <= 1'b1;
       end
-      if (access) begin
+      if (answer) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // A write acts a cycle after the answer, from one registered sample of the
+  // cancel line, so a cancel that rises at the answer never splits a write. The
+  // held access is still up then, since the node lowers nothing before it has
+  // seen the acknowledge.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_access <= 1'b0;
+    end else begin
+      write_access <= access & reg_write;
     end
   end
 

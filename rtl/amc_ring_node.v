@@ -2,9 +2,11 @@
 //
 // Every frame that is not a request for this node goes out one cycle later, with
 // hops less one on requests and unchanged on replies. A request for this node
-// loads the held address and data, runs one four-phase handshake with the core
-// domain and sends the reply frame, or an error reply when the core does not
-// acknowledge within the timeout.
+// loads the held access, runs one four-phase handshake with the core domain and
+// sends the reply frame, or an error reply when the core does not acknowledge
+// within the timeout. A timed-out request is not withdrawn but cancelled: it
+// stays up, with the access held, until the core answers it, and the next
+// request waits for that answer.
 module amc_ring_node (
   input             clk,
   input             rst_n,
@@ -17,6 +19,7 @@ module amc_ring_node (
 
   // handshake with the core domain
   output            reg_request,
+  output            reg_cancel,
   output            reg_write,
   output     [7:0]  reg_address,
   output     [15:0] reg_write_data,
@@ -30,18 +33,21 @@ module amc_ring_node (
   localparam [1:0] STATE_REPLY = 2'd3;
 
   // Timer value at the last edge where an acknowledge still counts. The timer
-  // starts with the data word and the acknowledge needs two edges through the
-  // synchroniser, so an acknowledge raised within eight cycles of the request
-  // counts and the reply still leaves before the 16-cycle window ends.
+  // starts with the data word, and the acknowledge takes three edges through the
+  // synchroniser and its follower, so an acknowledge raised within eight cycles
+  // of the data word counts and the reply still leaves before the 16-cycle
+  // window ends.
   localparam [3:0] TIMEOUT = 4'd10;
 
+  // The synchroniser has no reset, so the answer to the cancelled request that
+  // our reset raises is seen at the first edge after the reset.
   wire acknowledge_sync;
 
   amc_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (reg_acknowledge),
     .data_out (acknowledge_sync)
   );
@@ -53,10 +59,14 @@ module amc_ring_node (
   reg        header_local;
   reg [1:0]  state;
   reg [3:0]  timer;
+  reg        acknowledge_seen;
   reg        request;
+  reg        cancel;
   reg        write;
   reg [7:0]  address;
   reg [15:0] write_data;
+  reg        reply_write;
+  reg [7:0]  reply_address;
   reg [15:0] reply_data;
 
   // header fields of the incoming word
@@ -74,16 +84,20 @@ module amc_ring_node (
 
   // handshake progress
   wire idle = (state == STATE_IDLE);
-  wire answered = ((state == STATE_WAIT) & acknowledge_sync);
-  wire timed_out = ((state == STATE_START) | (state == STATE_WAIT)) & ~answered & (timer == TIMEOUT);
+  wire busy = (state == STATE_START) | (state == STATE_WAIT);
+  wire cancel_answered = request & cancel & acknowledge_sync;
+  wire answered = (state == STATE_WAIT) & acknowledge_seen;
+  wire timed_out = busy & ~answered & (timer == TIMEOUT);
+  wire raise = (state == STATE_START) & ~timed_out & ~request & ~acknowledge_sync;
   wire reply_header = answered | timed_out;
   wire reply_second = (state == STATE_REPLY);
   wire reply_slot = reply_header | reply_second;
 
-  // The spacing rule keeps forwarded frames away from the reply. Should one
-  // collide anyway, the reply wins and the frame's data word is held back too,
-  // so no lone data word goes out as a header.
-  wire forward_header = in_header & ~header_for_node & ~reply_slot;
+  // The reply header of the next cycle is known now, from the timer and from the
+  // acknowledge one edge before it counts. A header whose data word would meet
+  // the reply is held back, so the frame is dropped whole.
+  wire reply_next = busy & ~reply_header & ((timer == TIMEOUT - 4'd1) | ((state == STATE_WAIT) & acknowledge_sync));
+  wire forward_header = in_header & ~header_for_node & ~reply_slot & ~reply_next;
   wire forward_data = in_data & header_forwarded & ~reply_slot;
 
   // frame parser
@@ -106,7 +120,7 @@ module amc_ring_node (
       out_data <= 16'd0;
     end else if (reply_header) begin
       out_valid <= 1'b1;
-      out_data <= {4'd0, write, 1'b1, timed_out, 1'b0, address};
+      out_data <= {4'd0, reply_write, 1'b1, timed_out, 1'b0, reply_address};
     end else if (reply_second) begin
       out_valid <= 1'b1;
       out_data <= reply_data;
@@ -121,39 +135,53 @@ module amc_ring_node (
     end
   end
 
-  // held access to the core domain
+  // frame fields for the reply
   always @(posedge clk) begin
     if (!rst_n) begin
-      write <= 1'b0;
-      address <= 8'd0;
-      write_data <= 16'd0;
-    end else begin
-      if (header_for_node && idle) begin
-        write <= in_write;
-        address <= in_address;
-      end
-      if (frame_for_node) begin
-        write_data <= ring_in_data;
-      end
+      reply_write <= 1'b0;
+      reply_address <= 8'd0;
+    end else if (header_for_node && idle) begin
+      reply_write <= in_write;
+      reply_address <= in_address;
+    end
+  end
+
+  // Held access. It has no reset and is loaded only at the edge that raises the
+  // request, so the core never takes a mix of two frames, even from a
+  // synchroniser sample that a stopped core_clk has kept. The ring-to-core bound
+  // brings it to the registers well before the synchronised request.
+  always @(posedge clk) begin
+    if (raise) begin
+      write <= reply_write;
+      address <= reply_address;
+      write_data <= reply_data;
     end
   end
 
   // Handshake. A request rises only after the acknowledge of the one before has
-  // fallen. After a reset the synchroniser holds real samples before the first
-  // frame can have been parsed, so its reset value is never taken for a low
-  // acknowledge.
+  // fallen. Reset raises a cancelled request, which the core answers without an
+  // access, so whatever the core domain holds from before the reset is answered
+  // before the held access is loaded again.
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       timer <= 4'd0;
-      request <= 1'b0;
+      acknowledge_seen <= 1'b0;
+      request <= 1'b1;
+      cancel <= 1'b1;
       reply_data <= 16'd0;
     end else begin
+      acknowledge_seen <= acknowledge_sync;
+      if (cancel_answered) begin
+        request <= 1'b0;
+        cancel <= 1'b0;
+      end
       case (state)
         STATE_IDLE: begin
           timer <= 4'd0;
           if (frame_for_node) begin
             state <= STATE_START;
+            reply_data <= ring_in_data;
           end
         end
         STATE_START: begin
@@ -161,7 +189,7 @@ module amc_ring_node (
           if (timed_out) begin
             state <= STATE_REPLY;
             reply_data <= 16'd0;
-          end else if (!acknowledge_sync) begin
+          end else if (raise) begin
             state <= STATE_WAIT;
             request <= 1'b1;
           end
@@ -171,10 +199,12 @@ module amc_ring_node (
           if (answered) begin
             state <= STATE_REPLY;
             request <= 1'b0;
-            reply_data <= write ? write_data : reg_read_data;
+            if (!write) begin
+              reply_data <= reg_read_data;
+            end
           end else if (timed_out) begin
             state <= STATE_REPLY;
-            request <= 1'b0;
+            cancel <= 1'b1;
             reply_data <= 16'd0;
           end
         end
@@ -188,6 +218,7 @@ module amc_ring_node (
   assign ring_out_valid = out_valid;
   assign ring_out_data = out_data;
   assign reg_request = request;
+  assign reg_cancel = cancel;
   assign reg_write = write;
   assign reg_address = address;
   assign reg_write_data = write_data;

@@ -423,6 +423,7 @@ module delano_amc #(
 
   // ring node to registers
   wire        reg_request;
+  wire        reg_cancel;
   wire        reg_write;
   wire [7:0]  reg_address;
   wire [15:0] reg_write_data;
@@ -437,6 +438,7 @@ module delano_amc #(
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .reg_request     (reg_request),
+    .reg_cancel      (reg_cancel),
     .reg_write       (reg_write),
     .reg_address     (reg_address),
     .reg_write_data  (reg_write_data),
@@ -448,7 +450,9 @@ module delano_amc #(
   amc_regs u_regs (
     .clk             (core_clock1),
     .rst_n           (group1_reset_n),
+    .ring_rst_n      (ring_rst_n),
     .reg_request     (reg_request),
+    .reg_cancel      (reg_cancel),
     .reg_write       (reg_write),
     .reg_address     (reg_address),
     .reg_write_data  (reg_write_data),

@@ -47,8 +47,8 @@ reason = "four-phase handshake: request and acknowledge each pass an amc_sync pa
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_address[*]_reg", "reg_write_reg", "reg_write_data[*]_reg", "reg_read_data[*]_reg"]
-reason = "held from before the request rises until the acknowledge falls, and read only after the synchronised request or acknowledge"
+from = ["reg_address[*]_reg", "reg_write_reg", "reg_write_data[*]_reg", "reg_cancel_reg", "reg_read_data[*]_reg"]
+reason = "the held access is loaded at the edge that raises the request, and the one-period bound between the clocks brings it to the registers before the synchronised request can be answered. The read data changes only at an answer. Each is read at the edge that answers the synchronised request or acknowledge, and a write also at the edge after it, before the node can see the acknowledge. The cancel line rises once while the request is up, at the time-out, and a write takes it through one register at the answer"
 
 # Tester inputs
 [[crossing]]
@@ -60,7 +60,7 @@ reason = "tester pin without a clock, synchronised to test_clk by the sequencer"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "test_rst_n"]
-reason = "asserted asynchronously at the port and released by amc_reset_sync in its own domain"
+reason = "asserted asynchronously at the port and released by amc_reset_sync in each domain that it reaches"
 
 # Scan chains and the stitched enables
 [[inserted]]

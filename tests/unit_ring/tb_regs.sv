@@ -25,6 +25,7 @@ module tb_regs;
   wire        bist_start;
 
   wire        ring_rst_n;
+  wire        reg_cancel;
   wire        core_rst_n;
   wire        reg_request;
   wire        reg_write;
@@ -47,6 +48,7 @@ module tb_regs;
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .reg_request     (reg_request),
+    .reg_cancel      (reg_cancel),
     .reg_write       (reg_write),
     .reg_address     (reg_address),
     .reg_write_data  (reg_write_data),
@@ -57,7 +59,9 @@ module tb_regs;
   amc_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .ring_rst_n      (ring_rst_port),
     .reg_request     (reg_request),
+    .reg_cancel      (reg_cancel),
     .reg_write       (reg_write),
     .reg_address     (reg_address),
     .reg_write_data  (reg_write_data),
