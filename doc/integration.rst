@@ -41,7 +41,8 @@ Clocks
      - Asynchronous to the other two
 
 The block crosses between ``core_clk`` and ``ring_clk`` by itself, so the chip needs no relation
-between the three clocks. Each clock enters near the centre of the south edge. The block's own
+between the three clocks. ``core_clk`` may stop, glitch-free, and resume at any time. The block then
+holds its state, and ring accesses time out as the interface describes. Each clock enters near the centre of the south edge. The block's own
 trees are built and the insertion delay from the port to the registers is in the timing models
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The chip balances its tree to the clock
 port, not to the registers.
@@ -111,15 +112,16 @@ frame addressed to this node, the next frame on ``ring_in``, whatever its destin
 earlier than 16 ``ring_clk`` cycles after the first word of that frame. The node's reply leaves
 ``ring_out`` within those 16 cycles, so it never meets a forwarded frame. Frames to other nodes may
 follow each other without a gap. When the rule is broken, a request to this node that arrives while an earlier one is still in
-progress is dropped without a reply, and a forwarded frame that would meet a reply is dropped. For example, a read of this node followed by a
+progress is dropped without a reply, and a forwarded frame that would meet a reply is dropped
+whole. For example, a read of this node followed by a
 write to the next node must leave at least 14 idle cycles after the read's data word. The frame
 format is given in :doc:`interface`, section Register ring.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchroniser in its own domain, so
-the three resets need no order and may be applied alone.
+Each reset is asserted asynchronously and released through a synchroniser in each domain that it
+reaches, so the three resets need no order and may be applied alone.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +131,9 @@ the three resets need no order and may be applied alone.
      - Alone
    * - ``core_rst_n``
      - Clears the core domain and drops the cached lines. The input ports stay not ready until the
-       tag initialisation after the release has ended. Ring accesses meanwhile get error replies,
-       and the ring keeps forwarding.
+       tag initialisation after the release has ended. Ring accesses get error replies while the
+       core is in reset and are served normally during the tag initialisation, and the ring keeps
+       forwarding.
    * - ``ring_rst_n``
      - Clears the ring node. The core domain runs on.
    * - ``test_rst_n``

@@ -187,8 +187,8 @@ Fences
 ------
 
 A fence of class c is a request to hand every partial result of class c to the host. It is accepted
-only while ``fence_ready`` is high, and only one fence is in progress at a time (``fence_ready``
-stays low from the handshake until ``fence_done``). ``fence_done`` pulses for one cycle when every
+only while ``fence_ready`` is high, and only one fence is in progress at a time (``fence_ready`` is
+low from the handshake through the cycle of ``fence_done``). ``fence_done`` pulses for one cycle when every
 request of class c accepted before the fence, or in the same cycle as the fence, has left in a flush
 that the host has accepted. The pulse comes at least one cycle after the handshake of the last such
 flush. Requests accepted after the fence may or may not be flushed by it.
@@ -227,9 +227,12 @@ free, any order is correct and the testbench accepts every one.
    * - Two fences
      - One at a time, in handshake order.
    * - A BIST start with requests in the block
-     - Every accepted request is flushed before the memory test starts (see *Memory BIST*).
+     - Every accepted request is flushed, and the host has accepted every flush, before the memory
+       test starts (see *Memory BIST*).
    * - A counter read while the counter moves
-     - Either value. The high half read after the low half belongs to the same 32-bit value.
+     - A read includes every event before the first word of its request and may include later ones
+       up to its reply. A merge is counted when its bank performs it. The high half read after the
+       low half belongs to the same 32-bit value.
    * - A register write and a read of the same register
      - In ring order.
 
@@ -270,11 +273,15 @@ addressed to it with one cycle of latency.
 The node answers every request addressed to it with a reply frame: the header with reply set, hops
 0, the same write bit and address, and as data the register's value (reads) or the written value
 (writes). The node raises its request to the core domain one cycle after the data word. If the core
-domain does not answer within 8 ``ring_clk`` cycles of that (core clock stopped or core in reset),
-the reply has the error bit set and data zero. Such a write is not performed if the core stays
-stopped or in reset until the node has withdrawn its request, and may be performed late if the core
-resumes during the access. The latest reply leaves ``ring_out`` in cycles 12 and 13 after the first
-word of the request.
+domain does not answer within 8 ``ring_clk`` cycles of the data word (core clock stopped or core in
+reset), the reply has the error bit set and data zero, and the node cancels the request. The core
+domain answers a cancelled request without an access, and the node raises its next request only
+after that answer. A write that gets an error reply has therefore been performed only if the core
+domain answered it in the three ``ring_clk`` cycles before the error reply's header was registered
+(a core clock that resumed then), and never later or with another frame's address or data.
+Counted as for forwarding, a word sampled at edge k leaves in cycle k + 1. The latest reply, for
+example the error reply to a read with the core clock stopped, leaves ``ring_out`` in cycles 13
+and 14 after the first word of the request.
 
 Frame spacing. After a frame addressed to this node, the next frame on ``ring_in``, whatever its
 destination, may start no earlier than 16 ``ring_clk`` cycles after the first word of that frame.
@@ -282,13 +289,14 @@ The reply leaves ``ring_out`` within those 16 cycles, so it never meets a forwar
 other nodes may follow each other without a gap.
 
 A request to this node that arrives while an earlier one is still in progress is dropped without a
-reply, and a forwarded frame that would meet a reply is dropped. A lone header for another node is
-forwarded alone, and the next node drops it.
+reply, and a forwarded frame that would meet a reply is dropped whole. A lone header for another node
+is forwarded alone, and the next node drops it.
 
 Registers
 ---------
 
 Registers are 16 bits wide and sit in the core domain. Unused addresses read zero and ignore writes.
+Bits that the table does not name read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +319,8 @@ Registers are 16 bits wide and sit in the core domain. Unused addresses read zer
      - ``STATUS``
      - R, W1C
      - Bit 0 parity error seen (sticky, write 1 to clear), bit 1 BIST busy, bit 2 BIST done (sticky
-       until the next start), bit 3 BIST failed, bit 4 tag initialisation busy, bit 5 fence in
-       progress
+       until the next start), bit 3 BIST failed, bit 4 tag initialisation busy, after a reset and at
+       the end of a BIST, bit 5 fence in progress
    * - 0x03
      - ``PARITY_COUNT``
      - R, W
@@ -356,12 +364,15 @@ Writing 1 to ``CONTROL`` bit 0 starts the BIST, unless it is already running. Th
 #. runs March C- on all twelve macros at core speed, with all-zero and all-one words,
 #. writes every tag word invalid, as after a reset, and
 #. clears ``STATUS`` bit 1, sets bit 2, sets bit 3 if any macro failed, and raises the ports again.
+   ``STATUS`` changes one cycle before the ports rise.
 
-A start clears ``STATUS`` bits 2 and 3 and ``BIST_FAIL``.
+A start clears ``STATUS`` bits 2 and 3 and ``BIST_FAIL``. A start written during the tag
+initialisation after a reset runs once the initialisation has ended.
 
-``BIST_FAIL`` shows which macros failed. The test takes about 3,200 cycles once the cache has
-drained (the march is 2,560 cycles, the flush sweep and the tag initialisation about 300 cycles
-each). No accepted request is lost.
+``BIST_FAIL`` shows which macros failed. The memory test starts when every bank has swept all its
+sets and the host has accepted every flush of the drain, and the BIST ends 2,851 cycles after that
+(the march is 2,560 cycles and the tag initialisation 265). On an empty cache it ends about 3,380
+cycles after the start write. No accepted request is lost.
 
 Tag parity errors
 -----------------
@@ -397,9 +408,12 @@ two-flop synchroniser. Inside, every register is reset synchronously.
      - 4 ``ring_clk`` cycles
      - Clears the ring node. ``ring_out_valid`` is low and incoming frames are dropped from the
        third ``ring_clk`` edge after the port falls (the fourth at the latest) until the third edge
-       after it rises (the fourth at the latest). A register
-       access that the core domain has started completes there. The core domain is otherwise
-       unaffected.
+       after it rises (the fourth at the latest). ``ring_in_valid`` must be low at the third
+       ``ring_clk`` edge after the port rises. A register access that the core domain has started
+       completes there. The node leaves reset with a cancelled request, which the core domain
+       answers without an access. The core domain serves no ring access from the fall of the port
+       until it has seen the port high again, so the node's state before its reset has acted is
+       never served. The core domain is otherwise unaffected.
    * - ``test_rst_n``
      - 8 ``test_clk`` cycles
      - Clears the test clock sequencer. The four group test clocks and ``test_frame`` are low from
@@ -411,8 +425,8 @@ two-flop synchroniser. Inside, every register is reset synchronously.
 The minimum lengths cover the synchroniser and one full clear of the domain's pipelines. The
 domain's clock must run during the minimum length, since the assertion also passes the
 synchroniser. The
-handshake between the ring and core domains returns to idle on either side's reset, and the first
-access after a reset is served normally. The resets may be applied alone or together, in any order.
+handshake between the ring and core domains returns to idle on either side's reset, and with the
+core clock running the first access after a reset is served normally. The resets may be applied alone or together, in any order.
 
 Test mode
 ---------

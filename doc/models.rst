@@ -265,8 +265,8 @@ The models fixed the following rules of the design.
    has accepted that many more.
 #. A BIST start closes both ports at once. The sweep of every class starts when the request stage,
    queues and pipelines are empty and no class sweep runs, and it flushes every valid way. The
-   memory test starts when those sweeps have ended and the flush buffers are empty. A fence in
-   progress ends normally, and flushes still in the output stage may leave during the test.
+   memory test starts when those sweeps have ended, the flush buffers and the output stage are
+   empty and the host has accepted every flush. A fence in progress ends normally.
 
 Directed tests
 --------------
