@@ -48,6 +48,15 @@ extraction (row 46, open: the next step is a larger scan input margin in the FF 
 the global routes). R18 is not released; release 1.1 is R17's layout, and the head of main
 (the flow SDC of 86b86d3) builds R18's.
 
+**Ring node and register handshake repair, open.** Since R18 the ring node drops a forwarded
+frame whole when its data word would meet the reply, a request that times out is cancelled and
+answered by the registers without an access (so a `core_clk` stopped with the request in the
+registers' synchroniser neither performs the write late nor mixes two frames), and the registers
+serve nothing until they have seen `ring_rst_n` high, so the node's power-up state is never
+served (design review rows 47 to 49; RTL at commit dcc7975, documents at 6e0b293). The head of
+main no longer builds release 1.1's layout: a new layout of the repaired RTL, run R19, has not
+been signed off yet.
+
 **Release 1.0** stays signed off and buildable: [run R14](runs/r14_clean_run_signoff_pass.rst),
 `make signoff` from a clean checkout of commit 72234f5 (build inputs of d2ad58c), SIGNOFF PASS,
 and the release run on the same build SIGNOFF PASS (29 checks). Its figures are in the table
@@ -175,9 +184,9 @@ load; sustained rate 998.8 requests and 998.5 flushes per 1,000 cycles.
 The views, reports and documents are those listed for release 1.0 below, built from R17's
 layout; the [integration notes](doc/integration.rst) carry R17's figures, and the chip team must
 balance its tree again to the new insertion delays (`core_clk` 353 to 590 ps at SS; 1.0: 418 to
-685 ps). Open in the release: the four missed job targets above, which stay on the project's
-pending list (`signoff/pending`, rows `job_targets` and `job_idle_power`) with their best
-figures; the least hold margin, +0.96 ps at FF, is under release 1.0's +1.9 ps; the weaknesses
+685 ps). Open in the release: the four missed job targets above, which the project's own
+job-target and full-load checks fail on and which this README lists with their best figures;
+the least hold margin, +0.96 ps at FF, is under release 1.0's +1.9 ps; the weaknesses
 listed for release 1.0 below still hold, with insertion now 590 ps at SS.
 
 ## Release 1.0
