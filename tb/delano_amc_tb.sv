@@ -2224,6 +2224,182 @@ module delano_amc_tb;
     check_registers_drained();
   endtask
 
+  // ring_out words by the edge that registered them, for tests that drive ring_in themselves
+  bit          ring_log_on = 0;
+  logic [15:0] ring_log [longint];
+
+  always @(ring_sample)
+    if (ring_log_on && ring_out_valid)
+      ring_log[ring_cycle] = ring_out_data;
+
+  function automatic string ring_log_text(longint start);
+    string text;
+    text = "";
+    foreach (ring_log[slot])
+      text = {text, $sformatf(" %0d:%04h", slot - start, ring_log[slot])};
+    return text == "" ? " nothing" : text;
+  endfunction
+
+  function automatic logic [15:0] other_node_header();
+    logic [15:0] header;
+    header = random.next();
+    header[8] = 1'b0;
+    if (!header[10] && header[15:12] == 0)
+      header[15:12] = random.range(1, 15);
+    if (header[10] && header[7:0] == REG_ID)
+      header[0] = 1'b1;
+    return header;
+  endfunction
+
+  // A read of ID with a frame for another node offset edges behind its header, which breaks the
+  // spacing rule. The reply must leave whole and once. The other frame must leave whole, each word
+  // one cycle after it came in, unless one of its words would meet a reply word, and then not at all.
+  // The reply's cycle is taken from ring_out, since it depends on the core clock's phase.
+  task automatic window_frame(int offset, logic [15:0] header, logic [15:0] data, ref int dropped [$]);
+    logic [15:0] reply_header;
+    logic [15:0] forwarded_header;
+    logic [15:0] words [int];
+    logic [15:0] left [longint];
+    longint      start;
+    longint      reply;
+    int          replies;
+    reply_header = {4'd0, 1'b0, 1'b1, 2'b00, REG_ID};
+    forwarded_header = header[10] ? header : {header[15:12] - 4'd1, header[11:0]};
+    if (forwarded_header == reply_header || data == reply_header || data == ID_VALUE)
+      fail($sformatf("window test frame %04h %04h looks like the reply", header, data));
+    words[0] = {4'd0, 1'b0, 3'b000, REG_ID};
+    words[1] = random.next();
+    words[offset] = header;
+    words[offset + 1] = data;
+
+    // ring_in driven here, with the driver and monitor off
+    wait_ring_free();
+    wait_ring_cycles(2);
+    ring_driver_on = 0;
+    ring_checks = 0;
+    ring_log.delete();
+    ring_log_on = 1;
+    start = ring_cycle + 1;
+    for (int slot = 0; slot < 20; slot++) begin
+      ring_in_valid = words.exists(slot);
+      ring_in_data = ring_in_valid ? words[slot] : 16'(random.next());
+      ring_in_kind = WORD_IDLE;
+      @(ring_drive);
+    end
+    ring_in_valid = 0;
+    @(ring_sample);
+    ring_log_on = 0;
+    ring_next_header = ring_cycle + 2;
+    ring_checks = 1;
+    ring_driver_on = 1;
+
+    // the reply once and whole
+    replies = 0;
+    reply = -1;
+    foreach (ring_log[slot])
+      if (ring_log[slot] == reply_header) begin
+        replies++;
+        reply = slot;
+      end
+    if (replies != 1 || !ring_log.exists(reply + 1) || ring_log[reply + 1] != ID_VALUE || reply - start < 2
+        || reply - start > 14)
+      fail($sformatf("read of ID with a frame %04h %04h for another node at offset %0d: ring_out showed%s", header,
+                     data, offset, ring_log_text(start)));
+
+    // the other frame whole or not at all
+    left = ring_log;
+    left.delete(reply);
+    left.delete(reply + 1);
+    if (left.num() == 0) begin
+      if (offset + 1 < reply - start || offset > reply - start + 1)
+        fail($sformatf("frame %04h %04h for another node at offset %0d dropped, the reply left at %0d and %0d", header,
+                       data, offset, reply - start, reply - start + 1));
+      dropped.push_back(offset);
+    end else if (left.num() != 2 || !left.exists(start + offset) || left[start + offset] != forwarded_header
+                 || !left.exists(start + offset + 1) || left[start + offset + 1] != data) begin
+      fail($sformatf("frame %04h %04h for another node at offset %0d beside a read of ID: ring_out showed%s", header,
+                     data, offset, ring_log_text(start)));
+    end
+  endtask
+
+  // A write whose request is in the core's synchroniser when core_clk stops, one or two core edges
+  // after the request rises, so the node sends an error reply. Alone, core_clk resumes 20 to 200 ns
+  // after the reply. Followed, the next frame writes 0 to CONTROL and core_clk resumes between its
+  // header and data word. Neither frame may have any effect, and no access may take the address of
+  // one frame and the data of the other.
+  task automatic stopped_write(bit followed, int stop_edges, logic [15:0] data);
+    logic [15:0]     value;
+    bit              error;
+    bit              replied;
+    logic [31:0]     count;
+    longint unsigned floor;
+    longint unsigned ceiling;
+    string           name;
+    name = $sformatf("write of %04h to %0s, core_clk stopped %0s after the request", data, followed ? "STATUS" : "CONTROL",
+                     stop_edges == 1 ? "one core edge" : "two core edges");
+    if (followed)
+      name = {name, ", then a write of 0 to CONTROL"};
+
+    // counts that a stray clear would lose
+    for (int i = 0; i < 8; i++)
+      push_request(traffic.next());
+    wait_requests_sent();
+    wait_quiet();
+    wait_ring_free();
+
+    // stop after the request has passed stop_edges core edges
+    fork
+      ring_access(1, followed ? REG_STATUS : REG_CONTROL, data, value, error, replied);
+      begin
+        realtime raised;
+        int      edges;
+        wait (own_active);
+        while (ring_cycle != own_header_edge + 1)
+          @(ring_sample);
+        raised = $realtime + 0.5;
+        edges = 0;
+        while (edges < stop_edges) begin
+          @(posedge core_clk);
+          if ($realtime > raised)
+            edges++;
+        end
+        core_clock_running = 0;
+        trace($sformatf("core_clk stops %0.3f ns after the request rose", $realtime - raised));
+      end
+    join
+    if (!replied || !error || value != 0)
+      fail($sformatf("%s: replied %b error %b data %04h, expected an error reply", name, replied, error, value));
+
+    if (!followed) begin
+      #(random.range(20, 200) * 1.0);
+      core_clock_running = 1;
+    end else begin
+      fork
+        ring_access(1, REG_CONTROL, 16'h0000, value, error, replied);
+        begin
+          wait (own_active);
+          @(ring_drive);
+          core_clock_running = 1;
+          trace($sformatf("core_clk resumes after ring edge %0d, the header of the write to CONTROL", ring_cycle));
+        end
+      join
+      if (!replied || value != 0)
+        fail($sformatf("%s: second frame replied %b error %b data %04h", name, replied, error, value));
+    end
+
+    // no clear and no BIST, then normal accesses
+    wait_cycles(20);
+    read_counter(REG_REQUESTS_LOW, count, floor, ceiling);
+    if (count != model.requests[31:0])
+      fail($sformatf("%s: REQUESTS reads %0d, %0d requests accepted", name, count, model.requests));
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_BIST_FAIL:STATUS_BIST_BUSY] != 0)
+      fail($sformatf("%s: STATUS %04h, a BIST started", name, value));
+    check_registers_drained();
+    expect_register(REG_ID, ID_VALUE);
+    ring_write(REG_PARITY_COUNT, random.next());
+  endtask
+
   // Register ring: every register read and written at the least spacing, forwarding, counters and
   // their holding registers
   task automatic test_ring();
@@ -2302,6 +2478,20 @@ module delano_amc_tb;
     expect_register(REG_ID, ID_VALUE);
     ring_forward_per_mille = 0;
 
+    // a frame for another node at every offset inside the window of a read
+    begin
+      int    dropped [$];
+      string offsets;
+      for (int offset = 2; offset < 16; offset++) begin
+        window_frame(offset, 16'h3023, 16'hBEEF, dropped);
+        window_frame(offset, other_node_header(), 16'(random.next()) | 16'h0100, dropped);
+      end
+      offsets = "";
+      foreach (dropped[i])
+        offsets = {offsets, $sformatf(" %0d", dropped[i])};
+      $display("NOTE %0d of 28 frames inside the window of a read dropped whole, at offsets%0s", dropped.size(), offsets);
+    end
+
     // counters past their low halves, each cleared with its holding register
     drain_and_check();
     check_registers_drained();
@@ -2346,6 +2536,17 @@ module delano_amc_tb;
     if (count != model.requests[31:0] || count == 0)
       fail($sformatf("REQUESTS reads %0d after a write refused with the core clock stopped, %0d accepted", count,
                      model.requests));
+    check_registers_drained();
+
+    // core_clk stopped with a write in the core's request synchroniser
+    for (int stop = 1; stop <= 2; stop++) begin
+      stopped_write(0, stop, 16'h0002);
+      stopped_write(0, stop, 16'h0001);
+      stopped_write(1, stop, 16'h0002);
+      stopped_write(1, stop, 16'h0001);
+    end
+    ring_write(REG_CONTROL, 16'h0002);
+    model.clear_counters();
     check_registers_drained();
   endtask
 
@@ -2823,6 +3024,81 @@ module delano_amc_tb;
     check_registers_drained();
   endtask
 
+  // Both resets at their least lengths while the node holds a write of 1 to CONTROL and waits for
+  // the acknowledge of the access before it to fall. Stopping core_clk at that access's reply keeps
+  // the acknowledge high. core_clk then restarts with core_rst_n low for 8 cycles, whose reset
+  // clears the acknowledge at the fourth core edge, and ring_rst_n goes low for 4 ring cycles just
+  // after the first ring edge to sample it low, or one edge later. The node raises its request two
+  // edges after that first edge, before its own reset acts and after the core has left reset. No
+  // BIST may start.
+  task automatic held_write_resets(int late);
+    logic [15:0] value;
+    logic [15:0] echo;
+    bit          error;
+    bit          replied;
+    traffic_on = 0;
+    ring_forward_per_mille = 0;
+    host_mode = HOST_READY;
+    wait_requests_sent();
+    wait_quiet();
+    wait_ring_free();
+
+    // acknowledge held high
+    fork
+      ring_read(REG_ID, value);
+      begin
+        wait (own_active);
+        do begin
+          @(posedge ring_clk);
+          #0.01;
+        end while (!ring_out_valid);
+        core_clock_running = 0;
+        trace("core_clk stopped at the reply header of a read, the acknowledge stays high");
+      end
+    join
+    if (value != ID_VALUE)
+      fail($sformatf("read of ID before the held write replied %04h", value));
+
+    // the write waits in the node, then both resets
+    fork
+      ring_access(1, REG_CONTROL, 16'h0001, echo, error, replied);
+      begin
+        wait (own_active);
+        while (ring_cycle != own_header_edge + 2)
+          @(ring_drive);
+        trace($sformatf("write of 1 to CONTROL from ring edge %0d held in the node, core_clk restarts", own_header_edge));
+        core_clock_running = 1;
+        @(posedge core_clk);
+        fork
+          core_reset_pulse(8);
+          begin
+            wait (!core_rst_n);
+            repeat (4)
+              @(posedge core_clk);
+            repeat (late + 1)
+              @(posedge ring_clk);
+            #0.1;
+            trace($sformatf("ring reset falls after ring edge %0d, %0d after the first to sample the cleared acknowledge",
+                            ring_cycle, late));
+            ring_reset_pulse(4);
+          end
+        join
+      end
+    join
+    trace($sformatf("held write to CONTROL got %0s", !replied ? "no reply" : (error ? "an error reply" : "a reply")));
+
+    // STATUS during the tag initialisation, req_ready within 270 cycles, normal accesses
+    ring_read(REG_STATUS, value);
+    trace($sformatf("STATUS %04h after both resets", value));
+    if (value[STATUS_BIST_FAIL:STATUS_BIST_BUSY] != 0)
+      fail($sformatf("STATUS %04h after both resets on a node that held a write of 1 to CONTROL: a BIST started",
+                     value));
+    wait_ready();
+    expect_register(REG_ID, ID_VALUE);
+    ring_write(REG_PARITY_COUNT, random.next());
+    expect_register(REG_STATUS, 16'h0);
+  endtask
+
   // Resets together and the test reset alone
   task automatic test_reset_all();
     int          mask;
@@ -2860,6 +3136,10 @@ module delano_amc_tb;
       wait_cycles(random.range(100, 600));
       check_counters_live();
     end
+
+    // both resets on a node about to raise a write
+    for (int round = 0; round < 3; round++)
+      held_write_resets(round % 2);
 
     // the test reset alone does not disturb traffic
     traffic_on = 1;
