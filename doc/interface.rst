@@ -371,8 +371,8 @@ initialisation after a reset runs once the initialisation has ended.
 
 ``BIST_FAIL`` shows which macros failed. The memory test starts when every bank has swept all its
 sets and the host has accepted every flush of the drain, and the BIST ends 2,851 cycles after that
-(the march is 2,560 cycles and the tag initialisation 265). On an empty cache it ends about 3,380
-cycles after the start write. No accepted request is lost.
+(the march is 2,560 cycles and the tag initialisation 265). On an empty cache it ends 3,378 cycles
+after the registers take the start write. No accepted request is lost.
 
 Tag parity errors
 -----------------
