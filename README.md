@@ -53,9 +53,17 @@ frame whole when its data word would meet the reply, a request that times out is
 answered by the registers without an access (so a `core_clk` stopped with the request in the
 registers' synchroniser neither performs the write late nor mixes two frames), and the registers
 serve nothing until they have seen `ring_rst_n` high, so the node's power-up state is never
-served (design review rows 47 to 49; RTL at commit dcc7975, documents at 6e0b293). The head of
-main no longer builds release 1.1's layout: a new layout of the repaired RTL, run R19, has not
-been signed off yet.
+served (design review rows 47 to 49; RTL at commit dcc7975, documents at 6e0b293). The
+testbench checks each of the three cases (commit 0192cb9): a read of this node with a frame for
+another node at every offset of the 16-cycle window (ring run), `core_clk` stopped one and two
+of its cycles after a write's request, alone and with a following frame (ring run), both resets
+at their minimum lengths while a write waits in the node (reset_all run), and the power-up case
+with the node's state set (`tests/unit_ring/tb_power_up.sv`, run by `tests/unit_ring/run.sh`,
+outside CI). Each of them failed on the RTL before dcc7975. On 0192cb9 the sign-off command's
+design, bench, coverage and mutants checks pass, and a dry run of `make ci` from a clean clone
+with an empty HOME ended with status 0. The head of main no longer builds release 1.1's layout:
+run R19 lays out the repaired RTL from a clean checkout of 6e0b293 and had not finished its
+detailed route when this was written, so the repair is not signed off.
 
 **Release 1.0** stays signed off and buildable: [run R14](runs/r14_clean_run_signoff_pass.rst),
 `make signoff` from a clean checkout of commit 72234f5 (build inputs of d2ad58c), SIGNOFF PASS,
