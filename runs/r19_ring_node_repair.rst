@@ -66,3 +66,37 @@ sign-off's, and no threshold swap could slow it. The final database and the GDS 
 
    The routed block of run R19, signal wiring without the supply mesh (``flow/image_final.tcl``
    on the final database, scaled to 900 pixels).
+
+Sign-off
+--------
+
+To have a verdict before the hand-off views and reports were done, the sign-off command was
+started by hand on the final files at 15:13, once the GDS was complete, in the same clone
+(``signoff run signoff/delano_amc.toml -j 6 --out build/signoff/manual``, without ``--record``;
+the ``make signoff`` target runs it again, with ``--record``, after the reports). It ended at
+15:59::
+
+    FAIL  record       16 of 20 items passed, 0 s
+            fail cell_area_um2: 6440.3, recorded as 6685.6 (within 134)
+            fail excepted_endpoints: 213, recorded as 201 (within 0.02)
+            fail synth_cells: 41317, recorded as 42879 (within 858)
+            fail wire_length_um: 4.0635e+05, recorded as 4.2133e+05 (within 8.43e+03)
+    SIGNOFF FAIL delano_amc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the design passed: lock, size, structure, design, equiv, placement, lvs, grid,
+crossings (with the cancel line among the held data), parasitics, electrical, slack, corners,
+bench (the twelve runs with the new tests), coverage, power, macros, routing, ir, gatesim (on
+the synthesised and the final netlist), exceptions, constrained, clocks, sdc, drc, mutants, rtl
+and goals. ``record`` compares the run with the figures recorded from R17 in ``runs/signoff.csv``:
+the repaired RTL synthesises to 1,562 fewer cells than R17's, with 4% less cell area and wire,
+and the ring node's new registers add 12 endpoints with timing exceptions (the crossings). A
+change of design is what that check exists to catch; the ``--record`` run of the target writes
+the new figures.
+
+Figures from the report (``build/signoff/manual/report.json``): setup +14.9 ps at SS, +150.3 at
+TT, +219.8 at FF (func); hold +4.5 ps at FF, +13.2 at TT, +20.8 at SS in every mode; clock pin
+slew 37.4 ps; port skew 36.6 ps; static IR drop 0.73%; utilisation 51.5%; cell area 6,440.3 um2;
+no DRC violation.
+
+Against R18: setup at SS +14.9 ps (+20.0), hold at FF +4.5 ps (+1.04), clock slew 37.4 ps
+(42.8), port skew 36.6 ps (35.5), cell area 6,440.3 um2 (6,691.0).
