@@ -48,22 +48,28 @@ extraction (row 46, open: the next step is a larger scan input margin in the FF 
 the global routes). R18 is not released; release 1.1 is R17's layout, and the head of main
 (the flow SDC of 86b86d3) builds R18's.
 
-**Ring node and register handshake repair, open.** Since R18 the ring node drops a forwarded
+**Ring node and register handshake repair, laid out.** Since R18 the ring node drops a forwarded
 frame whole when its data word would meet the reply, a request that times out is cancelled and
 answered by the registers without an access (so a `core_clk` stopped with the request in the
 registers' synchroniser neither performs the write late nor mixes two frames), and the registers
 serve nothing until they have seen `ring_rst_n` high, so the node's power-up state is never
 served (design review rows 47 to 49; RTL at commit dcc7975, documents at 6e0b293). The
-testbench checks each of the three cases (commit 0192cb9): a read of this node with a frame for
-another node at every offset of the 16-cycle window (ring run), `core_clk` stopped one and two
-of its cycles after a write's request, alone and with a following frame (ring run), both resets
-at their minimum lengths while a write waits in the node (reset_all run), and the power-up case
-with the node's state set (`tests/unit_ring/tb_power_up.sv`, run by `tests/unit_ring/run.sh`,
-outside CI). Each of them failed on the RTL before dcc7975. On 0192cb9 the sign-off command's
-design, bench, coverage and mutants checks pass, and a dry run of `make ci` from a clean clone
-with an empty HOME ended with status 0. The head of main no longer builds release 1.1's layout:
-run R19 lays out the repaired RTL from a clean checkout of 6e0b293 and had not finished its
-detailed route when this was written, so the repair is not signed off.
+testbench checks each case (commit 0192cb9): a read of this node with a frame for another node
+at every offset of the 16-cycle window (ring run), `core_clk` stopped one and two of its cycles
+after a write's request, alone and with a following frame (ring run), both resets at their
+minimum lengths while a write waits in the node (reset_all run), and the power-up case with the
+node's state set (`tests/unit_ring/tb_power_up.sv`, run by `tests/unit_ring/run.sh`, outside
+CI). Each of them failed on the RTL before dcc7975.
+
+[Run R19](runs/r19_ring_node_repair.rst) lays the repair out: `make signoff` from a clean checkout
+of commit 6e0b293, fast-forwarded to 0192cb9 (tests only) before its sign-off. Detailed routing
+ended with no violation. The sign-off command on its final files passes every check of the
+design (28), with setup +14.9 ps at SS and hold +4.5 ps at FF in every mode, and fails only
+`record`, which compares the run with R17's recorded figures in `runs/signoff.csv` and which the
+repair moved (synthesised cells 41,317 against 42,879, cell area 6,440.3 against 6,685.6 um2,
+wire length and 12 more excepted endpoints). So the repair is not yet signed off: the target's
+own `--record` run writes the new record, and its verdict is in the R19 record when it has
+ended. No release is made from R19 yet. The head of main builds R19's layout, not release 1.1's.
 
 **Release 1.0** stays signed off and buildable: [run R14](runs/r14_clean_run_signoff_pass.rst),
 `make signoff` from a clean checkout of commit 72234f5 (build inputs of d2ad58c), SIGNOFF PASS,
