@@ -100,3 +100,18 @@ no DRC violation.
 
 Against R18: setup at SS +14.9 ps (+20.0), hold at FF +4.5 ps (+1.04), clock slew 37.4 ps
 (42.8), port skew 36.6 ps (35.5), cell area 6,440.3 um2 (6,691.0).
+
+The project's checks of the target (``build/checks.log``), run beside its own sign-off run::
+
+    FIGURE job_hold_ff_func_ps 4.5 at_least 1.9
+    FIGURE job_hold_ff_shift_ps 6.7 at_least 1.9
+    FAIL job_clock_power: 2.390 mW over the limit of 1.750 mW
+    FAIL job_insertion: 596.1 ps over the limit of 450.0 ps
+    FAIL job_targets: 2 of 8 missed (clock_power, insertion)
+    FAIL utilisation: 51.5% of the core for cells, taps and macros (target 53% within 1 points)
+    FIGURE idle_power_busy_mw 10.700
+
+Hold buffers 1.75%, SLVT 11.2%, the chains, chain cover, four-state after reset, scan shift with
+capture and back, and shift IR (0.23% per rail) pass. The hold floor at FF, missed in R17 and R18,
+is met. The utilisation misses its target because the repaired RTL synthesises 4% smaller into
+the fixed core; the full load, 10.700 mW, stays over its 9.9 mW bound.

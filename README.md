@@ -69,7 +69,14 @@ design (28), with setup +14.9 ps at SS and hold +4.5 ps at FF in every mode, and
 repair moved (synthesised cells 41,317 against 42,879, cell area 6,440.3 against 6,685.6 um2,
 wire length and 12 more excepted endpoints). So the repair is not yet signed off: the target's
 own `--record` run writes the new record, and its verdict is in the R19 record when it has
-ended. No release is made from R19 yet. The head of main builds R19's layout, not release 1.1's.
+ended. The project's checks on R19 (`build/checks.log`): the hold floor at FF is met (+4.5 ps in
+func and capture, +6.7 in shift; floor +1.9), setup at SS +14.9 ps, hold buffers 1.75%, SLVT
+11.2%, chains 480 to 498 flops, chain cover, four-state, scan shift and shift IR (0.23%) pass;
+missed are the clock group power (2.390 mW, limit 1.75; R17 2.27), the `core_clk` insertion
+(596.1 ps, limit 450; R17 590.0), the full load (10.700 mW, limit 9.9; R17 10.600) and, new, the
+utilisation (51.5% of the fixed core, target 53% within 1 point), because the repaired RTL
+synthesises 4% smaller into the same outline. No release is made from R19 yet. The head of main
+builds R19's layout, not release 1.1's.
 
 **Release 1.0** stays signed off and buildable: [run R14](runs/r14_clean_run_signoff_pass.rst),
 `make signoff` from a clean checkout of commit 72234f5 (build inputs of d2ad58c), SIGNOFF PASS,
