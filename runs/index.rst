@@ -182,7 +182,7 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 52,701 instances, 52.2%; hold buffers 2.07% of cell area; cell area 6,691.0 um2
    * - :doc:`r19_ring_node_repair`
      - 6e0b293 from a clean checkout (tests of 0192cb9)
-     - sign-off by hand on the final files: 28 checks pass, record fails against R17's figures (the repaired design's area, cells, wire and excepted endpoints)
+     - full sign-off: SIGNOFF PASS (28 checks, with the record); not released; project checks missed: clock power, insertion, full load, utilisation
      - +14.9 (func, SS)
      - 0 in every mode
      - +4.5 at FF (every mode)

@@ -115,3 +115,12 @@ Hold buffers 1.75%, SLVT 11.2%, the chains, chain cover, four-state after reset,
 capture and back, and shift IR (0.23% per rail) pass. The hold floor at FF, missed in R17 and R18,
 is met. The utilisation misses its target because the repaired RTL synthesises 4% smaller into
 the fixed core; the full load, 10.700 mW, stays over its 9.9 mW bound.
+
+The target's own sign-off run, with ``--record``, started after the reports at about 16:24 and
+ended at about 16:58::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS delano_amc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is that run's record, committed with this record. The target's status is 2,
+from the project's checks above (job targets, utilisation, full load).

@@ -48,7 +48,7 @@ extraction (row 46, open: the next step is a larger scan input margin in the FF 
 the global routes). R18 is not released; release 1.1 is R17's layout, and the head of main
 (the flow SDC of 86b86d3) builds R18's.
 
-**Ring node and register handshake repair, laid out.** Since R18 the ring node drops a forwarded
+**Ring node and register handshake repair, signed off.** Since R18 the ring node drops a forwarded
 frame whole when its data word would meet the reply, a request that times out is cancelled and
 answered by the registers without an access (so a `core_clk` stopped with the request in the
 registers' synchroniser neither performs the write late nor mixes two frames), and the registers
@@ -63,13 +63,14 @@ CI). Each of them failed on the RTL before dcc7975.
 
 [Run R19](runs/r19_ring_node_repair.rst) lays the repair out: `make signoff` from a clean checkout
 of commit 6e0b293, fast-forwarded to 0192cb9 (tests only) before its sign-off. Detailed routing
-ended with no violation. The sign-off command on its final files passes every check of the
-design (28), with setup +14.9 ps at SS and hold +4.5 ps at FF in every mode, and fails only
-`record`, which compares the run with R17's recorded figures in `runs/signoff.csv` and which the
-repair moved (synthesised cells 41,317 against 42,879, cell area 6,440.3 against 6,685.6 um2,
-wire length and 12 more excepted endpoints). So the repair is not yet signed off: the target's
-own `--record` run writes the new record, and its verdict is in the R19 record when it has
-ended. The project's checks on R19 (`build/checks.log`): the hold floor at FF is met (+4.5 ps in
+ended with no violation. The target's sign-off run (with `--record`) ends with
+
+    SIGNOFF PASS delano_amc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +14.9 ps at SS and hold +4.5 ps at FF in every mode, and `runs/signoff.csv` now holds
+R19's figures. An earlier run of the command by hand on the same files, without `--record`,
+passed the same 28 checks and failed `record` against R17's figures, which the repair moved
+(synthesised cells 41,317 against 42,879, cell area 6,440.3 against 6,685.6 um2). The project's checks on R19 (`build/checks.log`): the hold floor at FF is met (+4.5 ps in
 func and capture, +6.7 in shift; floor +1.9), setup at SS +14.9 ps, hold buffers 1.75%, SLVT
 11.2%, chains 480 to 498 flops, chain cover, four-state, scan shift and shift IR (0.23%) pass;
 missed are the clock group power (2.390 mW, limit 1.75; R17 2.27), the `core_clk` insertion
