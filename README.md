@@ -45,8 +45,8 @@ signoff` from a clean checkout of commit 86b86d3, gives SIGNOFF PASS (28 checks)
 +20.0 ps at SS and hold +1.04 ps at FF: the scan inputs are off the least margin, which is now a
 register-to-scan-input hop behind bank 3's late clock gate that lost 8.9 ps from global route to
 extraction (row 46, open: the next step is a larger scan input margin in the FF hold stage on
-the global routes). R18 is not released; release 1.1 is R17's layout, and the head of main
-(the flow SDC of 86b86d3) builds R18's.
+the global routes). R18 is not released; release 1.1 is R17's layout, and commit 86b86d3
+builds R18's.
 
 **Ring node and register handshake repair, signed off.** Since R18 the ring node drops a forwarded
 frame whole when its data word would meet the reply, a request that times out is cancelled and
