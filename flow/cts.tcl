@@ -40,6 +40,10 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # 40 um a leaf of 13 registers in bank 3 still carried 28 fF and gave 55 ps at its pins at SS
 # (run R09, global route).
 #
+# The builder's dummy loads are off. It hung 612 inverters on the leaf nets to even out their
+# loads, which carried 12% of the clock nets' capacitance and switched with the clock (run R16's
+# final layout); without them the tree stage's clock group fell by 10% on run R17's placement.
+#
 # The builder's insertion delay balancing is off. With it, every gated level padded its shallow
 # branches with chains of BUFx12 (113 delay buffers in run R14, up to eight in a row between a
 # group mux and a leaf gate), which the trunk then carried to every register. Without it the
@@ -52,6 +56,7 @@ clock_tree_synthesis \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 32 \
   -no_insertion_delay \
+  -dont_use_dummy_load \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -184,6 +189,20 @@ proc mean_arrival {pins corner {clock core_clk}} {
 # bank 0's registers came 85 ps later than the tree had them, and bank 2's tag macro kept 15 ps
 # of lead at FF.
 set lead_target 60.0
+
+# The tap buffer of one macro on one tap net, beside the net's driver
+proc connect_sram_tap {tap_buffer tap} {
+  set block [ord::get_db_block]
+  set input [$tap_buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $tap
+  set driver [$block findInst [join [lrange [split [driver_pin $tap] /] 0 end-1] /]]
+  $tap_buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+  $tap_buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set tap_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -214,7 +233,9 @@ for {set bank 0} {$bank < 4} {incr bank} {
     [$tap_buffer findITerm Y] connect $feed
     [$buffer findITerm A] connect $feed
 
+    # Up to three choices; the one whose lead is nearest the target stays.
     set offset 0.0
+    set kept ""
     for {set attempt 0} {$attempt < 3} {incr attempt} {
       set wanted [expr {$flop_mean - $lead_target - $offset}]
       set best ""
@@ -228,21 +249,22 @@ for {set bank 0} {$bank < 4} {incr bank} {
         }
       }
       lassign $best tap tap_time
-      set input [$tap_buffer findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $tap
-      set driver [$block findInst [join [lrange [split [driver_pin $tap] /] 0 end-1] /]]
-      $tap_buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
-      $tap_buffer setPlacementStatus PLACED
-      estimate_parasitics -placement
+      connect_sram_tap $tap_buffer $tap
       set sram_time [arrival $name/clk ff]
       set offset [expr {$sram_time - $tap_time}]
       set lead [expr {$flop_mean - $sram_time}]
+      if {$kept eq "" || abs($lead - $lead_target) < abs([lindex $kept 1] - $lead_target)} {
+        set kept [list $tap $lead]
+      }
       if {abs($lead - $lead_target) < 6.0} {
         break
       }
+    }
+    lassign $kept kept_tap kept_lead
+    if {$kept_tap ne $tap} {
+      connect_sram_tap $tap_buffer $kept_tap
+      set tap $kept_tap
+      set lead [expr {$flop_mean - [arrival $name/clk ff]}]
     }
     puts [format "SRAM %s clock from %s, lead at FF %.1f ps" $name [$tap getName] $lead]
   }

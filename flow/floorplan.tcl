@@ -10,15 +10,33 @@ read_constraints
 check_constraints
 
 # Core outline
-# The core is sized for 53% at 1.6:1 from the routed cell area. At a flush buffer depth of 6 the
-# routed cells and taps took 7,695 um2 for 5,808 um2 synthesised (1.30 times, run R06). Depth 4
-# synthesises to 5,415 um2, which gives about 7,190 um2 routed and with 11,236 um2 of macros a
-# core of about 236 x 147 um.
-set macro_area 11236
-set cell_area 7190
+# The core is sized for 53% at 1.6:1 from the netlist that is laid out: the macros' area and the
+# synthesised standard-cell area times the growth from synthesis to the routed cells and taps.
+# In run R19 the routed cells and taps took about 6,596 um2 (51.47% of its core less the macros)
+# for 5,424.4 um2 of cells in the synthesised netlist, 1.216 times: the scan flops, the clock
+# tree, repair and hold buffers and the taps.
+set routed_growth 1.216
+set macro_area 0.0
+set synth_area 0.0
+set outline_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $outline_dbu / $outline_dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set synth_area [expr {$synth_area + $area}]
+  }
+}
+if {$macro_area <= 0.0 || $synth_area <= 0.0} {
+  utl::error FLW 12 "no macro or standard-cell area in the netlist"
+}
+set cell_area [expr {$routed_growth * $synth_area}]
 set core_area [expr {($macro_area + $cell_area) / 0.53}]
 set core_width [expr {sqrt($core_area * 1.6)}]
 set core_height [expr {sqrt($core_area / 1.6)}]
+puts [format "FIGURE floorplan macro_area_um2 %.1f synth_cell_area_um2 %.1f routed_estimate_um2 %.1f" \
+  $macro_area $synth_area $cell_area]
 
 # Grid
 # The core height is a whole number of 2.16 um steps (8 rows), so that the north edge, where the

@@ -18,13 +18,16 @@ ci-early: ci-place
 # SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv, for the record
 # check of later runs. SIGNOFF_JOBS sets the sign-off command's parallel jobs.
 .PHONY: signoff
+# HANDOFF_JOBS sets how many hand-off and report sessions run side by side; each is a session of
+# its own with its own files, and they share only the final stamp, which make builds once.
+HANDOFF_JOBS ?= 1
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # The hand-off views and reports take the final files as they stand, so they start once the GDS
 # is written. The project checks run with -k, so that one failing check does not leave the
 # others unrun (R16's full-load miss stopped the four-state and shift IR checks).
 signoff: gds
-	$(MAKE) handoff reports
+	$(MAKE) -j$(HANDOFF_JOBS) handoff reports
 	@mkdir -p $(BUILD)
 	@status=0; \
 	$(MAKE) -k -j4 checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
