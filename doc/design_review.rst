@@ -556,9 +556,10 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       at its third ``ring_clk`` edge, and a BIST started. ``req_ready`` rose at cycle 3,643
       instead of 269.
     - serious
-    - The registers take ``ring_rst_n`` through an ``amc_reset_sync`` of their own and stay
-      unarmed from its fall until they have seen it high again. The node leaves reset with a
-      cancelled request, which the registers answer without an access.
+    - The registers take ``ring_rst_n`` through an ``amc_reset_sync`` of their own and serve no
+      access from the fourth ``core_clk`` edge after its fall (the fifth at the latest) until
+      they have seen it high again. The node leaves reset with a cancelled request, which the
+      registers answer without an access.
     - Bench run ``reset_all`` (both resets at their minimum lengths while a write waits in the
       node), the stand-alone power-up bench with the node's state set, and the gate-level runs
       from random starts

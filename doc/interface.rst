@@ -411,9 +411,11 @@ two-flop synchroniser. Inside, every register is reset synchronously.
        after it rises (the fourth at the latest). ``ring_in_valid`` must be low at the third
        ``ring_clk`` edge after the port rises. A register access that the core domain has started
        completes there. The node leaves reset with a cancelled request, which the core domain
-       answers without an access. The core domain serves no ring access from the fall of the port
-       until it has seen the port high again, so the node's state before its reset has acted is
-       never served. The core domain is otherwise unaffected.
+       answers without an access. The core domain serves no ring access from the fourth
+       ``core_clk`` edge after the port falls (the fifth at the latest) until it has seen the port
+       high again. An access that starts after the fall serves only a frame that the node had
+       taken before its reset acted, and the node's power-up state is never served. The core
+       domain is otherwise unaffected.
    * - ``test_rst_n``
      - 8 ``test_clk`` cycles
      - Clears the test clock sequencer. The four group test clocks and ``test_frame`` are low from

@@ -250,8 +250,9 @@ registers, through ``amc_sync`` on the request and on the acknowledge. The held 
 address, write data) and the node's cancel line are read by the registers at the edge that answers
 the synchronised request (a write acts at the edge after it). The held access is loaded at the
 edge that raises the request and stays until the registers have answered it. The ring reset also
-reaches the registers, through ``amc_reset_sync``, so that they serve nothing until the node has
-been reset.
+reaches the registers, through ``amc_reset_sync``, so that they serve no access from the fourth
+``core_clk`` edge after it falls (the fifth at the latest) until they have seen it high again, and
+the node's power-up state is never served.
 
 Shift groups
 ~~~~~~~~~~~~
