@@ -492,16 +492,19 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       9,452 fF (pin and wire capacitance at SS, upper values, extracted), 12%, and they switch
       with the clock.
     - moderate
-    - Tried at the tree stage: the builder without dummy loads (``-dont_use_dummy_load``), on
-      R17's scan-stitched placement with R17's stage scripts. Not taken into the flow yet: see
-      the next column.
+    - The tree builder runs without dummy loads (``-dont_use_dummy_load``). Each SRAM tap
+      keeps the best of its three choices, and, as before, the FF hold stage moves a tap whose
+      lead is under 52 ps to the bank net that gives at least 60 ps (run R20: bank 3's tag macro
+      from 40.9 to 70.3 ps at FF, bank 1's data0 from 50.7 to 72.5 ps).
     - Tree stage, placement estimates at SS, the same script for both (``report_power`` with
       the tool's default activity, and ``scripts/clock_tree_figures.tcl``): clock group 1.12 to
       1.01 mW (-10%), cell area 6,534.9 to 6,465.5 um2, 50,660 to 50,039 instances, register
       arrivals mean 537.0 to 533.0 ps and latest 611.1 to 613.7 ps, worst clock pin slew 61.5 to
-      61.1 ps. The saving alone does not reach the target, and bank 1's least SRAM clock lead at
-      FF fell from 50.5 to 43.0 ps on the estimate (floor 45 ps), so the SRAM tap choice needs
-      another look before it is routed. No routed run
+      61.1 ps; bank 1's least SRAM clock lead at FF fell from 50.5 to 43.0 ps on the estimate
+      (floor 45 ps). On R20's placement, the same figures with and without dummy loads (the
+      trial from R20's stitched placement with the builder's dummy loads, and R20's own tree):
+      clock group 1.17 to 1.07 mW, register arrivals mean 561.6 to 559.6 ps and latest 645.3
+      to 639.2 ps.
    * - 45
     - In R17 the flow's routed hold at FF ended at -20.9 ps on four paths from scan inputs to
       their chains' first registers (``scan_in[2]`` to ``u_bank0.access_tag[27]_reg/SI``

@@ -356,25 +356,19 @@ strip and an output strip.
 Outline
 ~~~~~~~
 
-The twelve macros take 4 x 16.72 x 84 + 8 x 16.72 x 42 = 5,618 + 5,618 = 11,236 um\ :sup:`2`. Scan
-insertion, the clock tree and repair add 15 to 30% to the synthesised cell area, so the
-outline is sized from the scan netlist's area S plus 10%, at 53% utilisation counted with the macros and an
-aspect of 1.6:1. The core area is then (11,236 + 1.1 S) / 0.53, with sides of the square roots of
-1.6 and 1 / 1.6 times that area. The first estimate, before any synthesis, was a core of 250 x 156 um
-(39,000 um\ :sup:`2`) for 9,434 um\ :sup:`2` of cells. The first placement of the full design
-(run R01) held only 6,710 um\ :sup:`2` of cells and taps and reached 46% there. The core is therefore sized
-from that measured area plus 8% for the clock tree and hold buffers, 7,250 um\ :sup:`2`,
-which gives (11,236 + 7,250) / 0.53 = 34,880 um\ :sup:`2`, a core of 236.3 x 146.9 um (run R02,
-52.1% after placement).
+The twelve macros take 4 x 16.72 x 84 + 8 x 16.72 x 42 = 5,618 + 5,618 = 11,236 um\ :sup:`2`. The
+outline follows the netlist that is laid out: the floorplan script sums the standard-cell area S of
+the synthesised netlist and sizes the core for 53% utilisation, counted with the macros, at an
+aspect of 1.6:1, from a core area of (11,236 + 1.216 S) / 0.53 with sides of the square roots of
+1.6 and 1 / 1.6 times that area. The factor 1.216 is the growth from the synthesised cells to the
+routed cells and taps (scan flops, clock tree, repair and hold buffers, taps), measured in run R19:
+about 6,596 um\ :sup:`2` routed for 5,424.4 um\ :sup:`2` synthesised. The width is rounded to the
+site and the height to a whole number of 2.16 um row steps, so that the north edge, where the
+macros stand, lies on both the row grid and the M4 track pitch of the macro pins.
 
-The routed area of the first full pass fixes the outline. In run R06 the routed cells, taps and end
-caps took 7,695 um\ :sup:`2` for 5,808 um\ :sup:`2` synthesised at depth 6, 1.30 times. At depth 4
-the design synthesises to 5,415 um\ :sup:`2`, which gives about 7,190 um\ :sup:`2` routed and a core
-of (11,236 + 7,190) / 0.53 = 34,766 um\ :sup:`2`. On the site width and a whole number of 2.16 um
-row steps this is 235.87 x 146.88 um (1.61:1), in a die of 240.19 x 151.20 um (36,317
-um\ :sup:`2`, under the 37,420 um\ :sup:`2` of the specification's limits). Routed at depth 4
-the cells took 6,931 um\ :sup:`2` and the layout 52.9% of the core (run R10, the project's layout
-check), within one point of 53%; with the wider hold margins of run R11, 53.3% (flow figure).
+For the current netlist (S = 5,424.4 um\ :sup:`2`) this gives a core of 232.04 x 144.72 um
+(1.60:1) in a die of 236.36 x 149.04 um (35,227 um\ :sup:`2`, under the 37,420 um\ :sup:`2` of the
+specification's limits).
 
 Regions
 ~~~~~~~
@@ -445,8 +439,8 @@ Power grid
 ----------
 
 VDD and VSS bumps alternate on a 50 um pitch over the die, so each rail has one bump per
-5,000 um\ :sup:`2`. Over the 39,000 um\ :sup:`2` core that is about 15 bump sites, 7 or 8 for each
-rail. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that are denser over the macro band,
+5,000 um\ :sup:`2`. The die of 236.36 x 149.04 um holds four columns and two rows of whole 50 um
+bump cells, 8 bump sites, 4 for each rail. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that are denser over the macro band,
 and wide M8 and M9 straps through every bump site in both directions. Macro grids cross the
 fakeram M4 supply pins with M5 straps. Each bump is taken as several source points on the straps
 under its 16 um pad.

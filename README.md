@@ -48,36 +48,15 @@ extraction (row 46, open: the next step is a larger scan input margin in the FF 
 the global routes). R18 is not released; release 1.1 is R17's layout, and commit 86b86d3
 builds R18's.
 
-**Ring node and register handshake repair, signed off.** Since R18 the ring node drops a forwarded
-frame whole when its data word would meet the reply, a request that times out is cancelled and
-answered by the registers without an access (so a `core_clk` stopped with the request in the
-registers' synchroniser neither performs the write late nor mixes two frames), and the registers
-serve nothing until they have seen `ring_rst_n` high, so the node's power-up state is never
-served (design review rows 47 to 49; RTL at commit dcc7975, documents at 6e0b293). The
-testbench checks each case (commit 0192cb9): a read of this node with a frame for another node
-at every offset of the 16-cycle window (ring run), `core_clk` stopped one and two of its cycles
-after a write's request, alone and with a following frame (ring run), both resets at their
-minimum lengths while a write waits in the node (reset_all run), and the power-up case with the
-node's state set (`tests/unit_ring/tb_power_up.sv`, run by `tests/unit_ring/run.sh`, outside
-CI). Each of them failed on the RTL before dcc7975.
-
-[Run R19](runs/r19_ring_node_repair.rst) lays the repair out: `make signoff` from a clean checkout
-of commit 6e0b293, fast-forwarded to 0192cb9 (tests only) before its sign-off. Detailed routing
-ended with no violation. The target's sign-off run (with `--record`) ends with
-
-    SIGNOFF PASS delano_amc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-with setup +14.9 ps at SS and hold +4.5 ps at FF in every mode, and `runs/signoff.csv` now holds
-R19's figures. An earlier run of the command by hand on the same files, without `--record`,
-passed the same 28 checks and failed `record` against R17's figures, which the repair moved
-(synthesised cells 41,317 against 42,879, cell area 6,440.3 against 6,685.6 um2). The project's checks on R19 (`build/checks.log`): the hold floor at FF is met (+4.5 ps in
-func and capture, +6.7 in shift; floor +1.9), setup at SS +14.9 ps, hold buffers 1.75%, SLVT
-11.2%, chains 480 to 498 flops, chain cover, four-state, scan shift and shift IR (0.23%) pass;
-missed are the clock group power (2.390 mW, limit 1.75; R17 2.27), the `core_clk` insertion
-(596.1 ps, limit 450; R17 590.0), the full load (10.700 mW, limit 9.9; R17 10.600) and, new, the
-utilisation (51.5% of the fixed core, target 53% within 1 point), because the repaired RTL
-synthesises 4% smaller into the same outline. No release is made from R19 yet. The head of main
-builds R19's layout, not release 1.1's.
+**Outline from the netlist, being laid out.** Since commit f78966c the floorplan sizes the core
+from the netlist that it reads (53% at 1.6:1 with the growth to the routed cells measured in run
+R19), which gives a core of 232.04 x 144.72 um for the current netlist, and the tree builder runs
+without its dummy loads. Run R20, `make signoff` from a clean checkout of f78966c, lays this out;
+until its record is committed, no layout of the head of main is signed off. The layout of run
+[R19](runs/r19_ring_node_repair.rst) (commit 4e56579 and its build inputs of 6e0b293: SIGNOFF
+PASS, 28 checks) has the previous outline, in which the repaired netlist took 51.5% of the core
+(target 53% within 1 point), with the clock group at 2.390 mW, insertion at 596.1 ps and the full
+load at 10.700 mW.
 
 **Release 1.0** stays signed off and buildable: [run R14](runs/r14_clean_run_signoff_pass.rst),
 `make signoff` from a clean checkout of commit 72234f5 (build inputs of d2ad58c), SIGNOFF PASS,
