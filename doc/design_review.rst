@@ -504,7 +504,7 @@ Where the covering run is not yet a routed sign-off run, the row says so.
       (floor 45 ps). On R20's placement, the same figures with and without dummy loads (the
       trial from R20's stitched placement with the builder's dummy loads, and R20's own tree):
       clock group 1.17 to 1.07 mW, register arrivals mean 561.6 to 559.6 ps and latest 645.3
-      to 639.2 ps.
+      to 639.2 ps. Routed (R20): clock group 2.21 mW at SS on the workload (R19: 2.39)
    * - 45
     - In R17 the flow's routed hold at FF ended at -20.9 ps on four paths from scan inputs to
       their chains' first registers (``scan_in[2]`` to ``u_bank0.access_tag[27]_reg/SI``
@@ -584,6 +584,20 @@ Where the covering run is not yet a routed sign-off run, the row says so.
     - Bench run ``ring``: ``core_clk`` stopped one and two of its cycles after the request
       rises, resumed after the error reply, alone and with a following frame during which it
       resumes
+
+   * - 50
+    - Run R19's layout of the repaired netlist took 51.5% of the core against the 53% target
+      (within one point), because the core was sized from run R06's routed area and the
+      repaired RTL synthesises 4% smaller; its clock group (2.390 mW), ``core_clk`` insertion
+      (596.1 ps) and full load (10.700 mW) were worse than release 1.1's (2.27 mW, 590.0 ps,
+      10.600 mW).
+    - moderate
+    - The floorplan sizes the core from the netlist that it reads (the synthesised cell area
+      times the routed growth measured in R19, 1.216) for 53% at 1.6:1, and the tree builder
+      runs without its dummy loads (row 44).
+    - Run R20: utilisation 52.95%, clock group 2.21 mW, full load 10.500 mW, SIGNOFF PASS. Not
+      met: the insertion, 608.7 ps, is worse than release 1.1's and R19's; its latest registers
+      are bank 3's merge stage below one ICGx1 leaf gate with 349 sinks. Open
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -368,7 +368,7 @@ macros stand, lies on both the row grid and the M4 track pitch of the macro pins
 
 For the current netlist (S = 5,424.4 um\ :sup:`2`) this gives a core of 232.04 x 144.72 um
 (1.60:1) in a die of 236.36 x 149.04 um (35,227 um\ :sup:`2`, under the 37,420 um\ :sup:`2` of the
-specification's limits).
+specification's limits). Routed, the cells, taps and macros take 52.95% of it (run R20).
 
 Regions
 ~~~~~~~

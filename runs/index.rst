@@ -189,3 +189,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - router 0 violations
      - 50,721 instances, 51.5%; hold buffers 1.75% of cell area; cell area 6,440.3 um2
+   * - :doc:`r20_outline_from_netlist`
+     - f78966c from a clean checkout
+     - full sign-off: SIGNOFF PASS (28 checks, with the record); not released; project checks missed: clock power (2.21 mW), insertion (608.7 ps), full load (10.500 mW)
+     - +11.3 (func, SS)
+     - 0 in every mode
+     - +4.4 at FF (every mode)
+     - 0
+     - router 0 violations
+     - 50,192 instances, 52.95%; hold buffers 1.67% of cell area; cell area 6,391.8 um2
