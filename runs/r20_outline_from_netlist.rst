@@ -120,4 +120,20 @@ The clock group is 2.21 mW (R19: 2.390, release 1.1: 2.27) and the full load 10.
 their limits (1.75 and 9.9 mW). The insertion, 608.7 ps (computed from the SS hand-off model with
 the job-target script's own function), is worse than both. Least margins from the project's
 timing reports: setup +11.3 ps at SS, hold +4.4 ps at FF (func, capture) and +6.4 (shift), over
-the job's floors. The other project checks (scan shift, chains, four-state, layout figures, shift IR) were still running when this record was written; their result is not recorded here.
+the job's floors. The project's checks (``build/checks.log``)::
+
+    FIGURE job_clock_power_mw 2.210 at_most 1.750
+    FIGURE job_core_clk_insertion_ss_ps 608.7 at_most 450.0
+    FIGURE job_hold_ff_func_ps 4.4 at_least 1.9
+    FIGURE job_hold_ff_shift_ps 6.4 at_least 1.9
+    FAIL job_targets: 2 of 8 missed (clock_power, insertion)
+    PASS utilisation: 53.0% of the core for cells, taps and macros (target 53% within 1 points)
+    PASS slvt: 4933 of 44889 cells SLVT, 11.0% (at most 28%)
+    PASS hold_buffers: 1461 hold buffers (instances hold<n>), 106.5 of 6391.8 um2 of cell area, 1.67% (at most 3.0%)
+    PASS chain_balance: longest 3.8% over the shortest (at most 5%)
+    PASS four_state: no control output unknown after reset (build/flow/6_final.v)
+    PASS scan_shift: 16 chains shifted, captured 2 frames and shifted again, every group one edge a frame (build/flow/6_final.odb)
+    PASS shift_ir: shift drop at most 0.30% of 0.63 V per rail (SS, extracted parasitics, build/flow/6_final.odb)
+
+The utilisation check, which failed on R19 at 51.5%, passes. Missed, and in ``signoff/pending``
+with their figures: the clock group, the insertion and the full load.

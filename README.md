@@ -56,12 +56,12 @@ quotes them). Release 1.1's figures (R17) are given where a target was missed th
 | Least hold margin at FF, every mode (job) | no lower than +1.9 ps | met: +4.4 ps (func, capture), +6.4 (shift) | project job-target check |
 | Sustained rate | 990 requests and 990 flushes per 1,000 cycles | 998.8 and 998.5 | sign-off `bench` |
 | Size | about 48,000 placed instances | 46,762 at detailed placement, 41,317 cells synthesised, 50,192 after repair with taps | flow and sign-off `size` |
-| Outline | near 1.6:1 at 53% | core 232.04 x 144.72 um (1.60:1), die 236.36 x 149.04 um (35,227 um2, limit 37,420); 52.95% (sign-off figure) of the core routed | project layout check |
-| SLVT share | at most 28% of cells | 10.99% (flow figure after the routed swaps) | project layout check |
-| Hold buffers | at most 3.0% of cell area | 1.67% (106.5 of 6,391.4 um2, flow figure) | project layout check |
+| Outline | near 1.6:1 at 53% | core 232.04 x 144.72 um (1.60:1), die 236.36 x 149.04 um (35,227 um2, limit 37,420); 52.95% of the core routed | project layout check |
+| SLVT share | at most 28% of cells | met: 11.0% (4,933 of 44,889 cells) | project layout check |
+| Hold buffers | at most 3.0% of cell area | met: 1.67% (1,461 instances, 106.5 of 6,391.8 um2) | project layout check |
 | Static IR drop | 2.4% at the workload's power | 1.09% (sign-off; R19 0.73% with 12 bump sites) | sign-off `ir` |
-| Shift IR drop | 2.4% at its own power | 0.30% on VDD, 0.25% on VSS (shift report at SS) | project shift IR check |
-| Scan chains | at most 700 flops, within 5% | 16 chains of 480 to 498 flops (3.75%), one lockup latch; the scan shift check on the final netlist: see the R20 record | project scan checks |
+| Shift IR drop | 2.4% at its own power | met: at most 0.30% per rail (SS, extracted) | project shift IR check |
+| Scan chains | at most 700 flops, within 5% | 16 chains of 480 to 498 flops (3.75%), one lockup latch; all scan flops in the chains; scan shift with two capture frames and back passes; four-state after reset passes | project scan checks |
 | SRAM clock lead | at least 45 ps at FF | 52.3 to 72.5 ps at FF after the tree and the FF hold stage's two tap moves (flow figures, placement estimates) | flow |
 | Clock tree | slew under 60 ps at TT, port skew within the budget | worst clock pin slew 41.0 ps, port skew 39.9 ps (sign-off) | sign-off `clocks` |
 | Clock group power, func full rate at SS | at most 1.75 mW (release 1.1: 2.27 mW) | missed: 2.21 mW (internal 1.09, switching 1.11; R19: 2.39) | project job-target check |
