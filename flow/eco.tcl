@@ -2,8 +2,9 @@
 # eco_setup.tcl runs it at SS (setup, then hold there), eco_hold.tcl at FF (hold). Each reads
 # the routed wires' extracted parasitics and repairs only where the routed slack fails. With
 # ECO_REPAIR=1 it buffers and resizes and routes the changed nets again; with ECO_REPAIR=0, the
-# default, it swaps cell thresholds only, which needs no routing. The stage passes the database
-# on unchanged when nothing fails.
+# default, it swaps cell thresholds only, which needs no routing. The SS session first gives
+# the core_clk root buffers their fastest threshold (below); beyond that, the stage passes the
+# database on unchanged when nothing fails.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
@@ -34,6 +35,95 @@ proc extract_routed {name} {
 
 extract_routed ${eco_output}_before
 report_corner_summary ${eco_output}_routed $eco_corner
+
+# Every swap of the stage, as {instance from to}, applied to the saved database by apply_swaps
+set swaps {}
+
+# Clock root threshold swap, in the SS session
+# The buffers between the core_clk port and the four scan groups' clock muxes carry core_clk
+# alone, and every core_clk register and macro lies below all of them. Their fastest threshold
+# variant moves every core_clk clock pin earlier by the same time, so skew, setup and hold
+# between core_clk registers stay as they were, and the port budgets, which count from the mean
+# arrival, move with them; paths to and from ring_clk are bounded without clock latency. What
+# changes is the insertion delay. On run R20's routed layout (all clock cells RVT), the three
+# root buffers as SLVT took the latest register at SS from 606.9 to 573.0 ps and the mean from
+# 538.0 to 504.9 ps (as LVT: 584.8 and 516.5 ps); the muxes and the cells below them also carry
+# the test clocks, and are not swapped. The variant has the same outline and pins, so no wire
+# changes.
+set clock_root_variant SL
+proc clock_root_buffers {} {
+  set buffers {}
+  set pending [list [[ord::get_db_block] findNet core_clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend buffers $inst
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+proc core_clk_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {[dict exists $times core_clk $::eco_corner]} {
+      lappend arrivals [expr {[dict get $times core_clk $::eco_corner] * 1e12}]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no core_clk register arrival at $::eco_corner"
+  }
+  return [format "registers %d mean %.1f latest %.1f ps" [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc clock_root_swap {} {
+  global clock_root_variant swaps eco_output
+  sta::worst_slack -max
+  set before [core_clk_arrivals]
+  set count 0
+  foreach inst [clock_root_buffers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem tag] || $tag eq $clock_root_variant} {
+      continue
+    }
+    set variant [[ord::get_db] findMaster $stem$clock_root_variant]
+    if {$variant eq "NULL"} {
+      error "no master $stem$clock_root_variant for clock root buffer [$inst getName]"
+    }
+    $inst swapMaster $variant
+    lappend swaps [list [$inst getName] $master $stem$clock_root_variant]
+    incr count
+  }
+  if {$count == 0} {
+    error "no core_clk root buffer to swap"
+  }
+  sta::worst_slack -max
+  puts "FIGURE $eco_output clock_root_swaps $count core_clk before: $before"
+  puts "FIGURE $eco_output clock_root_swaps $count core_clk after: [core_clk_arrivals]"
+}
+
+if {$eco_corner eq "ss"} {
+  clock_root_swap
+}
 
 # Threshold swap ECO, the routed repair when ECO_REPAIR=0
 # The kit's R, L and SL variants of a cell have the same outline and pins (their LEF files differ
@@ -182,11 +272,8 @@ proc swap_repair {check} {
     [expr {100.0 * $slvt / max($cells, 1)}]]
 }
 
-# The routed database stands as it was saved before extraction, which drops the router's
-# patches, so the swaps are applied to the saved file in a session of their own.
 proc threshold_swap_eco {} {
-  global eco_corner eco_output build swaps swap_target
-  set swaps {}
+  global eco_corner eco_output swap_target
   if {$eco_corner eq "ss" && [sta::worst_slack -max] < [dict get $swap_target setup]} {
     swap_repair setup
   }
@@ -194,6 +281,12 @@ proc threshold_swap_eco {} {
     swap_repair hold
   }
   report_corner_summary ${eco_output}_swapped $eco_corner
+}
+
+# The routed database stands as it was saved before extraction, which drops the router's
+# patches, so the swaps are applied to the saved file in a session of their own.
+proc apply_swaps {} {
+  global eco_output build swaps
   if {[llength $swaps] == 0} {
     return
   }
@@ -228,6 +321,7 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   set setup_failing 0
   set hold_failing 0
 }
+apply_swaps
 # What each net connects, and where: a net whose pins changed, or whose cells moved or were
 # resized, loses its wires and is routed again.
 proc net_signatures {} {
