@@ -139,7 +139,9 @@ switch $kind {
     set text [report_to $reports/$name.rpt {
       puts "Activity: $source"
       puts "Mode $mode, corner $corner, parasitics $spef"
-      report_power
+      # Six digits: at the default three, the standard cells' share (total less macros, about a
+      # quarter of it) and the clock group read only to 0.1 and 0.01 mW.
+      report_power -digits 6
     }]
     if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+([-0-9.e+]+)} $text -> total]} {
       stop "no total in report_power"

@@ -54,4 +54,7 @@ puts "POWER pins $signal_pins annotated $annotated"
 # Generated clocks get their period only once timing is updated, which report_power alone does
 # not do.
 report_checks -path_delay max -format end > /dev/null
-report_power
+# Six digits: the full load is the total less the macros, and at the default three the two
+# rounded totals leave it only to 0.1 mW (run R21's busy window read 10.600 mW so, and 10.539
+# mW at six digits).
+report_power -digits 6

@@ -179,10 +179,19 @@ def pins(build, run, die_w, die_h):
                       (22, 34, 10, 10, 24), ["Interface", "Ports", "Edge", "Pins", "Span"], rows)
 
 
+# The flow's rule (bump_sites in flow/common.tcl): as many sites on the 50 um pitch as the die's
+# width and height hold whole, centred on the die.
+BUMP_PITCH = 50.0
+
+
 def bumps(die_w, die_h):
-    cx, cy = die_w / 2, die_h / 2
-    columns = [cx + d for d in (-75, -25, 25, 75) if 0 < cx + d < die_w]
-    rows = [cy + d for d in (-50, 0, 50) if 0 < cy + d < die_h]
+    count_x, count_y = int(die_w // BUMP_PITCH), int(die_h // BUMP_PITCH)
+    if count_x < 1 or count_y < 1:
+        raise Missing(f"no bump site on a die of {die_w:.2f} x {die_h:.2f} um")
+    x0 = (die_w - (count_x - 1) * BUMP_PITCH) / 2
+    y0 = (die_h - (count_y - 1) * BUMP_PITCH) / 2
+    columns = [x0 + i * BUMP_PITCH for i in range(count_x)]
+    rows = [y0 + i * BUMP_PITCH for i in range(count_y)]
     return [f"On this die the block has {len(columns) * len(rows)} bump sites: columns at x "
             f"{', '.join(f'{c:.1f}' for c in columns[:-1])} and {columns[-1]:.1f} um and rows at y "
             f"{', '.join(f'{r:.1f}' for r in rows[:-1])} and {rows[-1]:.1f} um."]
