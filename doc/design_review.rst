@@ -594,10 +594,17 @@ Where the covering run is not yet a routed sign-off run, the row says so.
     - moderate
     - The floorplan sizes the core from the netlist that it reads (the synthesised cell area
       times the routed growth measured in R19, 1.216) for 53% at 1.6:1, and the tree builder
-      runs without its dummy loads (row 44).
-    - Run R20: utilisation 52.95%, clock group 2.21 mW, full load 10.500 mW, SIGNOFF PASS. Not
-      met: the insertion, 608.7 ps, is worse than release 1.1's and R19's; its latest registers
-      are bank 3's merge stage below one ICGx1 leaf gate with 349 sinks. Open
+      runs without its dummy loads (row 44). On that layout the insertion rose to 608.7 ps (run
+      R20; bank 3's merge stage below one ICGx1 leaf gate with 349 sinks), so the routed ECO
+      gives the three buffers between the ``core_clk`` port and the group clock muxes, which
+      carry ``core_clk`` alone, their SLVT variant: every ``core_clk`` register moves earlier by
+      the same time, and skew, setup and hold inside ``core_clk`` stay as they were.
+    - Run R20: utilisation 52.95%, clock group 2.21 mW, full load 10.500 mW (three digits),
+      insertion 608.7 ps, SIGNOFF PASS. Run R21 (R20 with the root buffers swapped): SIGNOFF
+      PASS; insertion 575.8 ps, clock group 2.222 mW and full load 10.539 mW at six
+      digits (10.600 mW at three, as release 1.1's figure was read), mean ``core_clk`` arrival
+      at SS 504.9 ps (R20: 538.1), setup and hold as R20's. All three figures are no worse than
+      release 1.1's and all three still miss their limits
 
 The cases that held include back-to-back requests to one address, the same set with another tag,
 a hit right after an allocation, an opcode change followed by a hit with the same opcode, reads two

@@ -12,7 +12,7 @@ from the built files of the run named with each.
 
 .. generated: outline
 
-The die of the routed block is 240.19 x 151.20 um (36,317 um2), with a core of 235.87 x 146.88 um and the origin at the lower left corner (run R17).
+The die of the routed block is 236.36 x 149.04 um (35,227 um2), with a core of 232.04 x 144.72 um and the origin at the lower left corner (run R21).
 
 .. end generated: outline
 
@@ -49,7 +49,7 @@ port, not to the registers.
 
 .. generated: insertion
 
-.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R17)
+.. list-table:: Insertion delay from the clock port to the registers, rising edge, fastest to slowest, nominal (run R21)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -58,17 +58,17 @@ port, not to the registers.
      - TT
      - FF
    * - ``core_clk``
-     - 353 to 590 ps
-     - 255 to 425 ps
-     - 198 to 330 ps
+     - 352 to 576 ps
+     - 258 to 420 ps
+     - 204 to 329 ps
    * - ``ring_clk``
-     - 96 to 121 ps
-     - 68 to 85 ps
-     - 52 to 65 ps
+     - 94 to 218 ps
+     - 67 to 151 ps
+     - 51 to 113 ps
    * - ``test_clk``
-     - 52 to 69 ps
-     - 37 to 49 ps
-     - 28 to 38 ps
+     - 63 to 68 ps
+     - 45 to 48 ps
+     - 34 to 36 ps
 
 .. end generated: insertion
 
@@ -203,7 +203,7 @@ count and chains.
 
 .. generated: chains
 
-.. list-table:: Chains and shift groups (run R17)
+.. list-table:: Chains and shift groups (run R21)
    :header-rows: 1
    :widths: 12 20 20 24 24
 
@@ -220,13 +220,13 @@ count and chains.
    * - 1
      - ``shift_clk1``
      - 4 to 7
-     - 1,968 (492 a chain)
+     - 1,971 (492 to 493 a chain)
      - none
    * - 2
      - ``shift_clk2``
      - 8 to 11
-     - 1,867 (480 to 481 a chain)
-     - chain 11 crosses into the next group through ``scan_lockup_chain11`` (element 426)
+     - 1,864 (480 to 481 a chain)
+     - chain 11 crosses into the next group through ``scan_lockup_chain11`` (element 424)
    * - 3
      - ``shift_clk3``
      - 12 to 15
@@ -243,7 +243,7 @@ has no pins.
 
 .. generated: pins
 
-.. list-table:: Pins by interface (run R17; positions in um from the lower left corner)
+.. list-table:: Pins by interface (run R21; positions in um from the lower left corner)
    :header-rows: 1
    :widths: 22 34 10 10 24
 
@@ -256,37 +256,37 @@ has no pins.
      - ``req_valid``, ``req_ready``, ``req_data[127:0]``
      - West
      - 130
-     - y 4.5 to 100.7
+     - y 6.1 to 99.2
    * - Fences
      - ``fence_valid``, ``fence_ready``, ``fence_class[1:0]``, ``fence_done``
      - West
      - 5
-     - y 31.0 to 38.3
+     - y 26.8 to 75.8
    * - Flushes
      - ``flush_valid``, ``flush_ready``, ``flush_data[127:0]``
      - East
      - 130
-     - y 11.6 to 61.0
+     - y 9.3 to 60.6
    * - Register ring
      - ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``, ``ring_out_data[15:0]``
      - South
      - 34
-     - x 138.7 to 170.0
+     - x 137.6 to 149.7
    * - Clocks
      - ``core_clk``, ``ring_clk``, ``test_clk``
      - South
      - 3
-     - x 86.3 to 95.5
+     - x 69.4 to 85.9
    * - Resets
      - ``core_rst_n``, ``ring_rst_n``, ``test_rst_n``
      - South
      - 3
-     - x 89.4 to 168.1
+     - x 68.8 to 165.4
    * - Test
      - ``test_mode``, ``scan_en``, ``test_frame``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - South
      - 35
-     - x 70.2 to 168.7
+     - x 68.3 to 168.1
 
 .. end generated: pins
 
@@ -306,7 +306,7 @@ The chip's bump map must put its bumps on those sites. The supply is 0.63 V at S
 
 .. generated: bumps
 
-On this die the block has 12 bump sites: columns at x 45.1, 95.1, 145.1 and 195.1 um and rows at y 25.6, 75.6 and 125.6 um.
+On this die the block has 8 bump sites: columns at x 43.2, 93.2, 143.2 and 193.2 um and rows at y 49.5 and 99.5 um.
 
 .. end generated: bumps
 
@@ -316,7 +316,7 @@ add. The limit is 2.4% at the workload's power and 3% at 1.25 times it.
 
 .. generated: drop
 
-.. list-table:: Static drop at SS, extracted, from the bump sites (run R17)
+.. list-table:: Static drop at SS, extracted, from the bump sites (run R21)
    :header-rows: 1
    :widths: 28 16 14 14 14 14
 
@@ -328,22 +328,22 @@ add. The limit is 2.4% at the workload's power and 3% at 1.25 times it.
      - VSS at 1.25 times
    * - Functional, full rate
      - 42.40 mW
-     - 0.83% (5.2 mV)
-     - 0.67% (4.2 mV)
-     - 1.04%
-     - 0.84%
+     - 1.19% (7.5 mV)
+     - 1.21% (7.6 mV)
+     - 1.49%
+     - 1.51%
    * - Shift
-     - 5.91 mW
-     - 0.15% (1.0 mV)
-     - 0.15% (1.0 mV)
-     - 0.19%
-     - 0.19%
+     - 6.40 mW
+     - 0.30% (1.9 mV)
+     - 0.25% (1.6 mV)
+     - 0.38%
+     - 0.31%
    * - Capture
-     - 6.37 mW
-     - 0.16% (1.0 mV)
-     - 0.16% (1.0 mV)
-     - 0.20%
-     - 0.20%
+     - 6.85 mW
+     - 0.31% (1.9 mV)
+     - 0.26% (1.6 mV)
+     - 0.39%
+     - 0.33%
 
 .. end generated: drop
 
@@ -352,7 +352,7 @@ linear in the load currents.
 
 .. generated: power
 
-Power at SS, with the activity of each case (run R17):
+Power at SS, with the activity of each case (run R21):
 
 .. list-table::
    :header-rows: 1
@@ -363,20 +363,20 @@ Power at SS, with the activity of each case (run R17):
      - Total
      - Of it, macros
    * - Functional, full rate
-     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 170774 pins annotated
-     - 42.40 mW
-     - 31.90 mW
+     - Workload bench dump ``build/checks/idle_power/busy.vcd``, 162149 pins annotated
+     - 42.36 mW
+     - 31.91 mW
    * - Functional, idle
-     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 170774 pins annotated
-     - 2.82 mW
+     - Workload bench dump ``build/checks/idle_power/idle.vcd``, 162149 pins annotated
+     - 2.98 mW
      - 1.55 mW (leakage)
    * - Shift
      - Random data, 0.5 toggles per shift_clk0 cycle (10000 ps) at 7802 flop outputs
-     - 5.91 mW
+     - 6.40 mW
      - 1.77 mW
    * - Capture
      - Random data, 0.5 toggles per capture_clk0 cycle (10000 ps) at 7817 flop outputs
-     - 6.37 mW
+     - 6.85 mW
      - 2.06 mW
 
 .. end generated: power
@@ -403,7 +403,7 @@ express. The model gives them a setup against the clock pin that includes the in
 
 .. generated: model_check
 
-.. list-table:: Model check (run R17)
+.. list-table:: Model check (run R21)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -417,7 +417,7 @@ express. The model gives them a setup against the clock pin that includes the in
      - 4 (asynchronous inputs)
    * - TT
      - 310
-     - 0.01 ps (PASS)
+     - 0.00 ps (PASS)
      - 4
    * - FF
      - 310
@@ -462,16 +462,19 @@ running any stage of the flow. ``make reports`` writes the timing, power and dro
 Weaknesses and open items
 -------------------------
 
-* These notes describe release 1.1, the layout of run R17 (commit 3a93dd0). Release 1.0 is the
-  layout of run R14; its insertion at SS was 418 to 685 ps for ``core_clk``, and a chip that
-  balanced its tree to release 1.0 must balance it again to the table above (353 to 590 ps).
-* The block is signed off: the full sign-off run of R17, from a clean checkout, gives SIGNOFF
-  PASS in the functional, shift and capture modes at SS, TT and FF, with nothing pending. The
-  table below is the project's own reports, which choose a port budget's reference register
-  with one corner loaded, while sign-off chooses it with three, so their hold figures at ports
-  may differ by a few picoseconds. The least hold margin is small: +1.0 ps at FF in the
-  functional mode (``scan_in[2]`` to the first register of its chain, in sign-off and in these
-  reports alike), under release 1.0's +1.9 ps.
+* These notes describe the layout of run R21, which is signed off and not released. Release 1.1
+  is the layout of run R17 (commit 3a93dd0) and release 1.0 that of run R14. Their die was
+  240.19 x 151.20 um with 12 bump sites, and their ``core_clk`` insertion at SS was 353 to 590
+  ps (release 1.1) and 418 to 685 ps (release 1.0): a chip that balanced its tree or placed its
+  bumps for either must do so again to the tables above (352 to 576 ps, 8 sites).
+* The block is signed off: the full sign-off run of R21 gives SIGNOFF PASS in the functional,
+  shift and capture modes at SS, TT and FF. The table below is the project's own reports, which
+  choose a port budget's reference register with one corner loaded, while sign-off chooses it
+  with three, so their hold figures at ports may differ by a few picoseconds. The least hold
+  margin is +4.4 ps at FF: in every mode in sign-off, and in the functional and capture modes in
+  these reports (+6.4 ps in shift).
+* ``core_clk`` insertion at SS is 576 ps against the specification's 450 ps, and the register
+  arrivals spread over 131 ps.
 * The timing models cover the functional mode only. Shift and capture are timed by the block's own
   constraints on the final netlist.
 * The models are nominal, so the chip must apply its own derates to the block's arcs.
@@ -483,7 +486,7 @@ Weaknesses and open items
 
 .. generated: slack
 
-.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R17)
+.. list-table:: Worst slack of the routed block, extracted, one corner a session (run R21)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -492,28 +495,28 @@ Weaknesses and open items
      - TT
      - FF
    * - func setup
-     - +18.1 ps
-     - +182.1 ps
-     - +241.2 ps
+     - +11.3 ps
+     - +185.8 ps
+     - +252.0 ps
    * - func hold
-     - +5.7 ps
-     - +6.9 ps
-     - +1.0 ps
+     - +20.1 ps
+     - +9.6 ps
+     - +4.4 ps
    * - shift setup
-     - +986.7 ps
-     - +1,013.4 ps
-     - +1,028.3 ps
+     - +984.8 ps
+     - +1,013.8 ps
+     - +1,026.3 ps
    * - shift hold
-     - +34.9 ps
-     - +19.5 ps
-     - +9.9 ps
+     - +28.9 ps
+     - +16.1 ps
+     - +6.4 ps
    * - capture setup
-     - +986.7 ps
-     - +1,013.4 ps
-     - +1,028.3 ps
+     - +984.8 ps
+     - +1,013.8 ps
+     - +1,026.3 ps
    * - capture hold
-     - +6.8 ps
-     - +7.6 ps
-     - +2.0 ps
+     - +20.1 ps
+     - +9.6 ps
+     - +4.4 ps
 
 .. end generated: slack

@@ -198,3 +198,12 @@ specification's uncertainty. Before the clock tree, clocks are ideal and wires e
      - 0
      - router 0 violations
      - 50,192 instances, 52.95%; hold buffers 1.67% of cell area; cell area 6,391.8 um2
+   * - :doc:`r21_clock_root_threshold`
+     - 37609b3 (reports and checks at 568beba), R20's stages up to detailed routing
+     - full sign-off: SIGNOFF PASS (28 checks, with the record); not released; project checks missed: clock power (2.222 mW), insertion (575.8 ps), full load (10.539 mW)
+     - +11.3 (func, SS)
+     - 0 in every mode
+     - +4.4 at FF (every mode)
+     - 0
+     - router 0 violations
+     - 50,192 instances, 52.95%; hold buffers 1.67% of cell area; cell area 6,391.8 um2

@@ -12,7 +12,7 @@ delano_amc,exceptions,17
 delano_amc,hold_slack_ns,0.004425
 delano_amc,max_delays_ns,1.067
 delano_amc,period_ns,1.067
-delano_amc,power_mw,34.918
+delano_amc,power_mw,34.9287
 delano_amc,setup_slack_ns,0.011257
 delano_amc,synth_cells,41317
 delano_amc,timed_endpoints,50950

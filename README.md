@@ -7,7 +7,7 @@ to the host bridge as host atomics. It accepts one request and issues one flush 
 937.5 MHz in ASAP7, as one flat block of about 48,000 placed instances and twelve fakeram macros, with
 full scan on four staggered shift clocks, clock gating and memory BIST.
 
-![Routed block, signal wiring without the supply mesh, run R20](runs/img/r20_routed.png)
+![Routed block, signal wiring without the supply mesh, run R21](runs/img/r21_routed.png)
 
 The specification is in [doc/](doc/index.rst): the [plan](doc/plan.rst), the
 [interface](doc/interface.rst), the [protocol models](doc/models.rst), the
@@ -16,58 +16,64 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-**The head of main builds run R20's layout, which is signed off: SIGNOFF PASS, 28 checks.** [Run
-R20](runs/r20_outline_from_netlist.rst) is `make signoff` from a clean checkout of commit f78966c
-(the later commits change documents and records only). Its sign-off run, with `--record`, ends
-with:
+**The head of main builds run R21's layout, which is signed off: SIGNOFF PASS, 28 checks.** [Run
+R21](runs/r21_clock_root_threshold.rst) is `make signoff` in a clean clone of commit 37609b3,
+whose build folder started as a copy of R20's stage databases: only the routed ECO stage changed,
+so make redid it and everything after it (ECO, final, GDS, hand-off views, reports, checks and
+the full sign-off run). Commit 568beba then renewed its power reports and checks at six digits
+in the same clone; the later commits change documents and records only. Its sign-off run, with
+`--record`, ends with:
 
     SIGNOFF PASS delano_amc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and `runs/signoff.csv` holds R20's figures. The outline follows the netlist that is laid out:
+and `runs/signoff.csv` holds R21's figures. The outline follows the netlist that is laid out:
 the floorplan sums the synthesised cell area and sizes the core for 53% at 1.6:1 with the growth
 to the routed cells measured in R19, which gives a core of 232.04 x 144.72 um for the current
-netlist. The tree builder runs without its dummy loads, and each SRAM clock tap keeps the best
-of its choices. R20 is not released.
+netlist. The routed ECO gives the three buffers between the `core_clk` port and the four group
+clock muxes, which carry `core_clk` alone, their SLVT variant: every `core_clk` register moves
+33 ps earlier at SS, and skew, setup and hold inside `core_clk` stay as they were. R21 is not
+released.
 
 Closed: every sign-off check in the functional, shift and capture modes at SS, TT and FF
 (lock, size, structure, design, crossings, placement, grid, equiv, lvs, coverage, parasitics, electrical, slack, corners, power, bench, exceptions, constrained, clocks, sdc, macros, gatesim, ir, drc, mutants, rtl, routing, goals; not applicable: frozen, antenna, rebuilt, levels, faults, and record in the run that writes it); the project's own checks listed as met in the table below; the hand-off views
 and their model check at SS, TT and FF; the reports of every mode.
 
-Open (the project's checks that fail on R20, each in `signoff/pending` with its figure):
-- the clock group power, 2.21 mW against its 1.75 mW limit (release 1.1: 2.27 mW, R19: 2.39);
-- the standard-cell full load, 10.500 mW against 9.9 mW (release 1.1: 10.600 mW, R19: 10.700);
-- the `core_clk` insertion at SS, 608.7 ps against 450 ps, which is also worse than release
-  1.1's 590.0 ps and R19's 596.1 ps (see Weaknesses).
+Open (the project's checks that fail on R21, each in `signoff/pending` with its figure), all
+three no worse than release 1.1's figures:
+- the clock group power, 2.222 mW against its 1.75 mW limit (release 1.1: 2.27 mW);
+- the standard-cell full load, 10.539 mW against 9.9 mW (release 1.1: 10.600 mW, read at three
+  digits, where R21 also reads 10.600);
+- the `core_clk` insertion at SS, 575.8 ps against 450 ps (release 1.1: 590.0 ps, R20: 608.7).
 
-The utilisation, 52.95% of the core, is within its 53% target again.
+The utilisation, 52.95% of the core, is within its 53% target.
 
 Releases 1.0 (R14) and 1.1 (R17) stay signed off and buildable from their commits (below).
 
 ## Targets against measured results
 
-Run R20 (`build/signoff/full/report.json` and `build/checks.log` of the run; the R20 record
+Run R21 (`build/signoff/full/report.json` and `build/checks.log` of the run; the R21 record
 quotes them). Release 1.1's figures (R17) are given where a target was missed there.
 
-| Target | Specification | Measured, run R20 | Judged by |
+| Target | Specification | Measured, run R21 | Judged by |
 |---|---|---|---|
-| Core clock | 1,067 ps at SS, 32 ps setup uncertainty, 5% OCV | met: setup +11.3 ps at SS, +182.0 at TT, +251.2 at FF (func) | sign-off `slack` |
+| Core clock | 1,067 ps at SS, 32 ps setup uncertainty, 5% OCV | met: setup +11.3 ps at SS, +185.8 at TT, +252.0 at FF (func) | sign-off `slack` |
 | Hold | every mode and corner | met: +4.4 ps at FF, +9.6 at TT, +20.1 at SS (least over the modes) | sign-off `slack` |
 | Least setup margin at SS, every mode (job) | no lower than +6.0 ps | met: +11.3 ps (func) | project job-target check |
 | Least hold margin at FF, every mode (job) | no lower than +1.9 ps | met: +4.4 ps (func, capture), +6.4 (shift) | project job-target check |
 | Sustained rate | 990 requests and 990 flushes per 1,000 cycles | 998.8 and 998.5 | sign-off `bench` |
 | Size | about 48,000 placed instances | 46,762 at detailed placement, 41,317 cells synthesised, 50,192 after repair with taps | flow and sign-off `size` |
 | Outline | near 1.6:1 at 53% | core 232.04 x 144.72 um (1.60:1), die 236.36 x 149.04 um (35,227 um2, limit 37,420); 52.95% of the core routed | project layout check |
-| SLVT share | at most 28% of cells | met: 11.0% (4,933 of 44,889 cells) | project layout check |
+| SLVT share | at most 28% of cells | met: 11.0% (4,936 of 44,889 cells) | project layout check |
 | Hold buffers | at most 3.0% of cell area | met: 1.67% (1,461 instances, 106.5 of 6,391.8 um2) | project layout check |
-| Static IR drop | 2.4% at the workload's power | 1.09% (sign-off; R19 0.73% with 12 bump sites) | sign-off `ir` |
+| Static IR drop | 2.4% at the workload's power | 1.09% (sign-off) | sign-off `ir` |
 | Shift IR drop | 2.4% at its own power | met: at most 0.30% per rail (SS, extracted) | project shift IR check |
 | Scan chains | at most 700 flops, within 5% | 16 chains of 480 to 498 flops (3.75%), one lockup latch; all scan flops in the chains; scan shift with two capture frames and back passes; four-state after reset passes | project scan checks |
-| SRAM clock lead | at least 45 ps at FF | 52.3 to 72.5 ps at FF after the tree and the FF hold stage's two tap moves (flow figures, placement estimates) | flow |
+| SRAM clock lead | at least 45 ps at FF | 52.3 to 72.5 ps at FF after the tree and the FF hold stage's two tap moves (flow figures of R20's stages, placement estimates) | flow |
 | Clock tree | slew under 60 ps at TT, port skew within the budget | worst clock pin slew 41.0 ps, port skew 39.9 ps (sign-off) | sign-off `clocks` |
-| Clock group power, func full rate at SS | at most 1.75 mW (release 1.1: 2.27 mW) | missed: 2.21 mW (internal 1.09, switching 1.11; R19: 2.39) | project job-target check |
-| Standard-cell full load, busy window | at most 9.9 mW (release 1.1: 10.600 mW) | missed: 10.500 mW (R19: 10.700) | project full-load check |
-| Idle power | at most 15% of full load | met: 13.7% (1.440 of 10.500 mW) | project full-load check |
-| `core_clk` insertion at SS to the latest register | at most 450 ps (release 1.1: 590.0 ps) | missed: 608.7 ps (R19: 596.1) | project job-target check |
+| Clock group power, func full rate at SS | at most 1.75 mW (release 1.1: 2.27 mW) | missed: 2.222 mW (internal 1.099, switching 1.114; R20: 2.21 at three digits) | project job-target check |
+| Standard-cell full load, busy window | at most 9.9 mW (release 1.1: 10.600 mW) | missed: 10.539 mW (10.600 at three digits; R20: 10.531 at six, 10.500 at three) | project full-load check |
+| Idle power | at most 15% of full load | met: 13.8% (1.453 of 10.539 mW) | project full-load check |
+| `core_clk` insertion at SS to the latest register | at most 450 ps (release 1.1: 590.0 ps) | missed: 575.8 ps (R20: 608.7) | project job-target check |
 | Functional, shift and capture modes | closed at every corner | closed at SS, TT and FF | sign-off |
 | Hand-off models | agree with the block within 3.0 ps | 310 figures a corner, largest difference 0.00 ps at SS, TT and FF | model check |
 
@@ -77,6 +83,10 @@ quotes them). Release 1.1's figures (R17) are given where a target was missed th
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 7f7a61f (build inputs of d2ad58c) | R14 | SIGNOFF PASS, 29 checks with the record | 2.91 mW | 11.300 mW | 6.30% | 685 ps | +5.9 ps, +1.9 ps |
 | 1.1 | 3a93dd0 | R17 | SIGNOFF PASS, 29 checks with the record | 2.27 mW | 10.600 mW | 2.02% | 590.0 ps | +18.1 ps, +0.96 ps |
+
+The releases' power figures come from reports read at three digits: the clock group to 0.01 mW,
+and the full load, the total less the macros, to 0.1 mW. Reports and checks read six digits
+since commit 568beba.
 
 A release is rebuilt from its commit: `git checkout 3a93dd0` (release 1.1) or `git checkout
 7f7a61f` (release 1.0), then `make signoff` in a clean checkout (`build/` empty); the release run
@@ -90,7 +100,8 @@ is `signoff run signoff/delano_amc.toml --release` on that build. A release hold
   idle, shift, capture) and static drop per rail.
 - Documents: the [integration notes](doc/integration.rst) (outline, pins, supply and bumps,
   clocks and resets, ring protocol, test controller protocol, models and their check,
-  weaknesses), which describe release 1.1's layout (R17); the [interface](doc/interface.rst), the
+  weaknesses), which describe the layout of the commit they stand in (at the head of main,
+  R21's); the [interface](doc/interface.rst), the
   [plan](doc/plan.rst), the [design review](doc/design_review.rst) with its covering runs, and
   the [run records](runs/index.rst).
 
@@ -99,14 +110,21 @@ own threshold-swap stage (`flow/eco.tcl`), which every layout runs.
 
 ## Weaknesses
 
-- `core_clk` insertion at SS is 608.7 ps, over release 1.1's 590.0 ps and R19's 596.1 ps. The
-  latest registers are bank 3's merge stage below one leaf gate (ICGx1, 349 sinks, three buffer
-  levels below it): 636 to 639 ps at the tree stage on the estimate, against a bank 3 mean of
-  570 ps. The trial with the builder's dummy loads on the same placement had them at 645 ps, so
-  the smaller outline's placement, not the dummy loads, moved them. Not repaired in this layout.
+- `core_clk` insertion at SS is 575.8 ps, under release 1.1's 590.0 ps but far over the 450 ps
+  limit, and the register arrivals spread over 131 ps (sign-off's clock skew). The tree sets it:
+  the latest registers are bank 2's and bank 3's merge stages (bank 3's below one ICGx1 leaf gate
+  with 349 sinks and three buffer levels, bank 2's behind six padding buffers), and the builder
+  pads the other branches towards them. R21 only moves the whole of `core_clk` earlier, by the
+  root buffers' threshold; the tree's own depth and spread are R20's.
 - The routed ECO's buffering repair does not work with this router (its incremental detailed
   route rerouted the whole block and crashed in run R10), so `ECO_REPAIR` defaults to 0 and the
-  routed database is repaired by threshold swaps alone (R20: 29 setup swaps).
+  routed database is repaired by threshold swaps alone (R21: the three clock root buffers and
+  29 setup swaps).
+- The flow does not repeat a layout bit for bit across checkouts: a clean build of R21's inputs
+  in another folder gave R20's figures up to the stitched placement and figures that differ in
+  their last digits from the tree stage on (the synthesised netlist differs only in the source
+  paths that it records). R21 reuses R20's stages, so it is one layout that the head of main
+  builds; a clean build gives one close to it.
 - Mutants that no port can show survive in the SRAM wrappers' test-mode bypass, in an operand
   register read at a fixed offset after it is written and in the replacement bit that a sweep
   writes; the credit directed test runs only at the design's own flush buffer depth; the protocol
@@ -124,7 +142,6 @@ own threshold-swap stage (`flow/eco.tcl`), which every layout runs.
   register with one corner loaded and sign-off with three, so their hold figures at ports differ
   by a few picoseconds; the fakeram macros have a typical view only and are empty cells in the
   GDS.
-- The integration notes describe release 1.1 (R17), not R20's outline and pins.
 
 ## Build and test
 
