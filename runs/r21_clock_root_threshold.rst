@@ -132,4 +132,16 @@ run, from 01:19. Up to the stitched placement its stage figures equal R20's. Fro
 on they differ in the last digits (tree stage setup TNS -35,633.8 ps against R20's -35,635.9;
 one more hold buffer at the FF hold stage), so the flow does not repeat a layout bit for bit
 across checkouts, and R21's layout, which reuses R20's stages, is one of the layouts that the
-head of main builds, not the only one. Its result is recorded below when it ends.
+head of main builds, not the only one. At global routing it stood close to R20 (and so to
+R21)::
+
+                                     R20 / R21     second clean clone
+    grt ss setup / hold, ps          +15.7 / +15.7  +15.1 / +15.1
+    grt_hold ff hold before, ps      -3.9          -2.5
+    grt_hold ff hold after, ps       +7.1          +7.0
+    grt_setup ss setup, ps           +20.7         +21.1
+    grt_setup instances              50,192        50,202
+    grt_setup hold buffer share      1.67%         1.66%
+
+It was in detailed routing when this record was written, and does not reach sign-off within the
+session: it was stopped there, and has no sign-off verdict.

@@ -124,7 +124,9 @@ own threshold-swap stage (`flow/eco.tcl`), which every layout runs.
   in another folder gave R20's figures up to the stitched placement and figures that differ in
   their last digits from the tree stage on (the synthesised netlist differs only in the source
   paths that it records). R21 reuses R20's stages, so it is one layout that the head of main
-  builds; a clean build gives one close to it.
+  builds. The clean build was close to it at global routing (setup +21.1 ps at SS against
+  +20.7, 50,202 instances against 50,192) and was stopped in detailed routing, without a
+  sign-off verdict.
 - Mutants that no port can show survive in the SRAM wrappers' test-mode bypass, in an operand
   register read at a fixed offset after it is written and in the replacement bit that a sweep
   writes; the credit directed test runs only at the design's own flush buffer depth; the protocol
