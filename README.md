@@ -16,7 +16,8 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-**The head of main builds run R21's layout, which is signed off: SIGNOFF PASS, 28 checks.** [Run
+**Run R21 lays out the build inputs of the head of main and is signed off: SIGNOFF PASS, 28
+checks.** [Run
 R21](runs/r21_clock_root_threshold.rst) is `make signoff` in a clean clone of commit 37609b3,
 whose build folder started as a copy of R20's stage databases: only the routed ECO stage changed,
 so make redid it and everything after it (ECO, final, GDS, hand-off views, reports, checks and
