@@ -357,7 +357,8 @@ Memory BIST
 
 Writing 1 to ``CONTROL`` bit 0 starts the BIST, unless it is already running. The block then
 
-#. lowers ``req_ready`` and ``fence_ready`` and keeps them low until the BIST has ended,
+#. lowers ``req_ready`` and ``fence_ready`` at the third ``core_clk`` edge after the edge at which
+   the registers answer the start write, and keeps them low until the BIST has ended,
 #. lets any fence in progress complete (its ``fence_done`` still pulses),
 #. processes every accepted request and flushes every line of every class (the host must keep
    accepting flushes),
@@ -372,7 +373,8 @@ initialisation after a reset runs once the initialisation has ended.
 ``BIST_FAIL`` shows which macros failed. The memory test starts when every bank has swept all its
 sets and the host has accepted every flush of the drain, and the BIST ends 2,851 cycles after that
 (the march is 2,560 cycles and the tag initialisation 265). On an empty cache it ends 3,378 cycles
-after the registers take the start write. No accepted request is lost.
+after the registers take the start write: the ports rise at the 3,378th ``core_clk`` edge after the
+edge that answers it. No accepted request is lost.
 
 Tag parity errors
 -----------------

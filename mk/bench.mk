@@ -36,7 +36,11 @@ bench: bench-build
 # UDP models. The sign-off bench brings its own.
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_MACROS) $(BENCH_RTL) design.json mk/bench.mk
+$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_MACROS) $(BENCH_RTL) design.json mk/bench.mk $(BENCH_BUILD)/kit_cells.v
+	$(call BENCH_VERILATE,$(BENCH_BUILD)/obj,$(filter-out tb/models/amc_sram_pkg.sv,$(BENCH_FILES))) \
+	  > $(BENCH_BUILD)/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/build.log; exit 1)
+
+$(BENCH_BUILD)/kit_cells.v: mk/bench.mk
 	@mkdir -p $(BENCH_BUILD)
 	@printf '%s\n' \
 	  'module INVx1_ASAP7_75t_R (input A, output Y);' \
@@ -58,8 +62,6 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_MACROS) $(BENCH_RTL) design.json mk/benc
 	  '      enable_latch = ENA | SE;' \
 	  '  assign GCLK = CLK & enable_latch;' \
 	  'endmodule' > $(BENCH_BUILD)/kit_cells.v
-	$(call BENCH_VERILATE,$(BENCH_BUILD)/obj,$(filter-out tb/models/amc_sram_pkg.sv,$(BENCH_FILES))) \
-	  > $(BENCH_BUILD)/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/build.log; exit 1)
 
 # Bad reference models (edit.sed) and bad directed-test expectations (tb.sed): each case's run
 # must fail with the line in its expect file
@@ -81,3 +83,38 @@ bench-cases: $(BENCH_BINARY)
 	  grep -F -q -f $$case/expect $$work/run.log || { echo "$$name: expected failure missing"; exit 1; }; \
 	  echo "$$name: fails as expected"; \
 	done
+
+# Extra top-level bench (tests/top): the BIST's length and march coverage and the test clock
+# sequencer's first frames after its reset, at the ports. The sign-off configuration names it as an
+# extra bench with the same runs, so coverage and mutants count it, and plants the faults in
+# tests/cases/fault_*, each of which this target must catch.
+EXTRA_BUILD ?= $(BUILD)/bench_extra
+EXTRA_TOP := delano_amc_extra_tb
+EXTRA_FILES := tests/top/delano_amc_extra_tb.sv
+EXTRA_RUNS ?= bist:1 bist:2 test_reset:3 test_reset:4
+EXTRA_BINARY := $(EXTRA_BUILD)/obj/V$(EXTRA_TOP)
+
+# $(1) build folder, $(2) RTL files
+EXTRA_VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module $(EXTRA_TOP) --build-jobs 4 -Mdir $(1) $(BENCH_BUILD)/kit_cells.v tb/models/amc_sram_pkg.sv \
+  $(BENCH_MACROS) $(2) $(EXTRA_FILES)
+
+.PHONY: bench-extra
+
+# every run must end with BENCH PASS
+bench-extra: $(EXTRA_BINARY)
+	@status=0; \
+	for run in $(EXTRA_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(EXTRA_BUILD)/$$test-$$seed.log; \
+	  $(EXTRA_BINARY) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then verdict=PASS; \
+	  else verdict=FAIL; status=1; fi; \
+	  printf '%-12s seed %-3s %s  %s\n' $$test $$seed $$verdict "$$(grep -h -e '^BENCH FAIL' -e '^NOTE' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$status
+
+$(EXTRA_BINARY): $(EXTRA_FILES) tb/models/amc_sram_pkg.sv $(BENCH_MACROS) $(BENCH_RTL) design.json mk/bench.mk \
+  $(BENCH_BUILD)/kit_cells.v
+	@mkdir -p $(EXTRA_BUILD)
+	$(call EXTRA_VERILATE,$(EXTRA_BUILD)/obj,$(BENCH_RTL)) > $(EXTRA_BUILD)/build.log 2>&1 \
+	  || (tail -n 40 $(EXTRA_BUILD)/build.log; exit 1)
