@@ -1,10 +1,10 @@
 # CI and sign-off entry points
 SIGNOFF_CONFIG := signoff/delano_amc.toml
-CI_ONLY ?= lock,design,bench,coverage,mutants
+CI_ONLY ?= lock,design,bench,coverage,mutants,faults
 
 .PHONY: ci ci-signoff ci-early
 
-ci: ci-signoff ci-place ci-early check-floorplan check-floorplan-cases
+ci: bench-extra ci-signoff ci-place ci-early check-floorplan check-floorplan-cases
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_ONLY) -j $(NUM_CORES) --out $(BUILD)/signoff/ci

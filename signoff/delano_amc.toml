@@ -32,3 +32,36 @@ reason = "reserved bits of the flush word, zero on every flush (interface, Reque
 what = "unread_input"
 names = ["req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
 reason = "reserved bits of the request word, ignored on requests (interface, Request and flush words)"
+
+# The extra top-level bench: the memory BIST's length on an empty cache and its march's reads of
+# each up element's first word, and the test clock sequencer's first frames after its reset
+[[extra_bench]]
+top = "delano_amc_extra_tb"
+files = ["tb/models/amc_sram_pkg.sv", "tests/top/delano_amc_extra_tb.sv"]
+plusargs = ["+test=bist +seed=1", "+test=bist +seed=2", "+test=test_reset +seed=3", "+test=test_reset +seed=4"]
+timescale = "1ns/1ps"
+
+# One-line faults that only the extra bench catches, each planted by the faults check
+[[fault]]
+name = "mbist_write_phase"
+patch = "tests/cases/fault_mbist_write_phase/fault.patch"
+command = "make bench-extra"
+says = "closed the ports for 3372 cycles"
+
+[[fault]]
+name = "mbist_lead"
+patch = "tests/cases/fault_mbist_lead/fault.patch"
+command = "make bench-extra"
+says = "closed the ports for 3369 cycles"
+
+[[fault]]
+name = "test_clocks_mode_request"
+patch = "tests/cases/fault_test_clocks_mode_request/fault.patch"
+command = "make bench-extra"
+says = "first frame after a test reset with scan_en high not quiet"
+
+[[fault]]
+name = "mbist_write_phase_upsets"
+patch = "tests/cases/fault_mbist_write_phase_upsets/fault.patch"
+command = "make bench-extra"
+says = "register 02 reads 0004, expected 000c"
