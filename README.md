@@ -22,7 +22,8 @@ R21](runs/r21_clock_root_threshold.rst) is `make signoff` in a clean clone of co
 whose build folder started as a copy of R20's stage databases: only the routed ECO stage changed,
 so make redid it and everything after it (ECO, final, GDS, hand-off views, reports, checks and
 the full sign-off run). Commit 568beba then renewed its power reports and checks at six digits
-in the same clone; the later commits change documents and records only. Its sign-off run, with
+in the same clone; the later commits change documents and records, and add the extra bench and
+its planted faults (below), none of which changes the design or its layout. Its sign-off run, with
 `--record`, ends with:
 
     SIGNOFF PASS delano_amc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -34,6 +35,19 @@ netlist. The routed ECO gives the three buffers between the `core_clk` port and 
 clock muxes, which carry `core_clk` alone, their SLVT variant: every `core_clk` register moves
 33 ps earlier at SS, and skew, setup and hold inside `core_clk` stay as they were. R21 is not
 released.
+
+Since R21 the sign-off configuration names an extra top-level bench,
+`tests/top/delano_amc_extra_tb.sv`, and four faults planted by the sign-off `faults` check, which
+R21's run did not have (its `faults` check had no fault to plant). The extra bench checks at the
+ports the memory BIST's length on an empty cache, March C-'s read of the first word of elements 1
+and 2 (upsets injected through the macro models), and the test clock sequencer's first frames
+after its reset with `scan_en` high and low. Three of the faults are one line of the RTL each,
+which the design's own bench passes and the extra bench fails; the fourth is the first of them
+with the extra bench's length moved to the fault's, which only the upsets catch. `.ci/run`, in a
+clean clone of commit df2fdc8 with an empty HOME, returned 0 in about 13 minutes; its `signoff
+run signoff/delano_amc.toml --only lock,design,bench,coverage,mutants,faults` passed all six
+checks, faults 4 of 4. The extra bench runs on the RTL only: sign-off's gate-level runs
+(`gatesim`) take the design's own bench, and a release counts that bench alone.
 
 Closed: every sign-off check in the functional, shift and capture modes at SS, TT and FF
 (lock, size, structure, design, crossings, placement, grid, equiv, lvs, coverage, parasitics, electrical, slack, corners, power, bench, exceptions, constrained, clocks, sdc, macros, gatesim, ir, drc, mutants, rtl, routing, goals; not applicable: frozen, antenna, rebuilt, levels, faults, and record in the run that writes it); the project's own checks listed as met in the table below; the hand-off views
@@ -132,6 +146,12 @@ own threshold-swap stage (`flow/eco.tcl`), which every layout runs.
   register read at a fixed offset after it is written and in the replacement bit that a sweep
   writes; the credit directed test runs only at the design's own flush buffer depth; the protocol
   models are cut well below the design's sizes ([doc/models.rst](doc/models.rst)).
+- The extra bench's upsets reach only the first word of March C-'s elements 1 and 2. The first
+  words of elements 3, 4 and 5 are read at the edge after the previous element writes them, and
+  the macro models' upset hook acts only at a clock edge, so no upset fits between. A march that
+  skipped only those reads is caught only if it also changes the BIST's length. The design's own bench still checks
+  the BIST's length only within wide bounds, and it still accepts any mode for the first frames
+  after a test reset; the extra bench makes both checks exactly.
 - A read answered in the core cycle where the ring node's cancel line rises may still load part
   of its read data and a counter's holding register (the node has decided on an error reply by
   then). The ring window test accepts a reply header up to edge 14, where the specification says
@@ -152,10 +172,12 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/delano_amc.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement (which fails on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database,
-and the floorplan check. Other targets: `make bench` (the twelve bench runs), `make place`,
+It runs the extra bench (`make bench-extra`, four runs), `signoff run signoff/delano_amc.toml
+--only lock,design,bench,coverage,mutants,faults` (the faults check plants each fault of
+`tests/cases/fault_*` in a copy of the project and requires `make bench-extra` to fail with the
+line it names), the flow through global placement (which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
+on the placed database, and the floorplan check. Other targets: `make bench` (the twelve bench runs), `make place`,
 `make model` (the Murphi protocol models, outside CI), `make signoff` (everything to GDS, the full
 sign-off run and the project's own checks side by side, the job targets among them; every project
 check runs even when another fails, and the target fails if any does; `make checks-cases` shows
